@@ -94,3 +94,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_candidates_per_kcycle"
 min    = 950
+
+# Outline, fixed at RTL freeze: an L in a 205.632 x 128.52 um bounding
+# rectangle, sized for 52% utilization of the area left free by the macros,
+# their halos and the notch. The figure counts the bounding rectangle.
+[[goal]]
+figure = "die_area_um2"
+max    = 26428
