@@ -5,6 +5,7 @@
 #
 # tclsh scripts/audit_netlist.tcl NETLIST.v ?-views DIR? ?-top NAME?
 #                                 ?-macro CELL ...? ?-max_slvt PERCENT?
+#                                 ?-report FILE?
 
 proc fail {message} {
     puts stderr "audit_netlist: ERROR: $message"
@@ -20,6 +21,7 @@ set views_dir build/views
 set top ""
 set macros {}
 set max_slvt 35.0
+set report_path ""
 
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
@@ -28,6 +30,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         -top      { set top [lindex $argv [incr i]] }
         -macro    { lappend macros [lindex $argv [incr i]] }
         -max_slvt { set max_slvt [lindex $argv [incr i]] }
+        -report   { set report_path [lindex $argv [incr i]] }
         default {
             if {[string match -* $word] || $netlist ne ""} { fail "unexpected argument '$word'" }
             set netlist $word
@@ -49,12 +52,14 @@ proc read_lines {path} {
 }
 
 set cell_vt [dict create]
+set cell_reasons [dict create]
 set removed [dict create]
 foreach line [read_lines [file join $views_dir cells.tsv]] {
     if {$line eq "" || [string match #* $line]} continue
     set fields [split $line \t]
     if {[llength $fields] != 7} { fail "cells.tsv: cannot read line '$line'" }
     dict set cell_vt [lindex $fields 0] [lindex $fields 1]
+    dict set cell_reasons [lindex $fields 0] [split [lindex $fields 6] ,]
 }
 foreach line [read_lines [file join $views_dir removed_cells.txt]] {
     if {$line eq ""} continue
@@ -150,6 +155,8 @@ set macro_count 0
 set physical 0
 set banned [dict create]
 set unknown [dict create]
+set by_vt [dict create LVT 0 RVT 0 SLVT 0]
+set by_rule [dict create below_half_drive 0 and_or_invert_over_four_inputs 0 slvt_sequential 0]
 
 dict for {cell count} [leaf_counts $top 0] {
     if {$cell in $macros} {
@@ -158,8 +165,12 @@ dict for {cell count} [leaf_counts $top 0] {
         incr physical $count
     } elseif {[dict exists $cell_vt $cell]} {
         incr standard $count
+        dict incr by_vt [dict get $cell_vt $cell] $count
         if {[dict get $cell_vt $cell] eq "SLVT"} { incr slvt $count }
-        if {[dict exists $removed $cell]} { dict set banned $cell $count }
+        if {[dict exists $removed $cell]} {
+            dict set banned $cell $count
+            foreach rule [dict get $cell_reasons $cell] { dict incr by_rule $rule $count }
+        }
     } else {
         dict set unknown $cell $count
     }
@@ -167,19 +178,27 @@ dict for {cell count} [leaf_counts $top 0] {
 
 set share [expr {$standard ? 100.0 * $slvt / $standard : 0.0}]
 
-puts "audit_netlist: $netlist (top $top)"
-puts [format "  %-34s %8d" "standard-cell instances" $standard]
-puts [format "  %-34s %8d" "SLVT instances" $slvt]
-puts [format "  %-34s %8.2f %%  (limit %.1f %%)" "SLVT share" $share $max_slvt]
-puts [format "  %-34s %8d" "macro instances (not in share)" $macro_count]
-puts [format "  %-34s %8d" "physical-only (not in share)" $physical]
-puts [format "  %-34s %8d" "banned instances" [tcl::mathop::+ 0 {*}[dict values $banned]]]
+set lines {}
+lappend lines "audit_netlist: $netlist (top $top)"
+lappend lines [format "  %-40s %8d" "standard-cell instances" $standard]
+dict for {vt count} $by_vt {
+    lappend lines [format "    %-38s %8d  %6.2f %%" "$vt instances" $count [expr {$standard ? 100.0 * $count / $standard : 0.0}]]
+}
+lappend lines [format "  %-40s %8d" "SLVT instances" $slvt]
+lappend lines [format "  %-40s %8.2f %%  (limit %.1f %%)" "SLVT share" $share $max_slvt]
+lappend lines [format "  %-40s %8d" "macro instances (not in share)" $macro_count]
+lappend lines [format "  %-40s %8d" "physical-only (not in share)" $physical]
+lappend lines [format "  %-40s %8d" "banned instances" [tcl::mathop::+ 0 {*}[dict values $banned]]]
+dict for {rule count} $by_rule {
+    lappend lines [format "    %-38s %8d" "rule $rule" $count]
+}
 dict for {cell count} $banned {
-    puts [format "    %-32s %8d" $cell $count]
+    lappend lines [format "    %-38s %8d" $cell $count]
 }
 dict for {cell count} $unknown {
-    puts [format "    unknown cell %-19s %8d" $cell $count]
+    lappend lines [format "    unknown cell %-25s %8d" $cell $count]
 }
+puts [join $lines \n]
 
 set faults {}
 if {$standard == 0} { lappend faults "no standard-cell instance found" }
@@ -187,9 +206,15 @@ if {[dict size $banned]} { lappend faults "[dict size $banned] banned cell types
 if {[dict size $unknown]} { lappend faults "[dict size $unknown] cell types in no restricted view" }
 if {$share > $max_slvt} { lappend faults [format "SLVT share %.2f %% over %.1f %%" $share $max_slvt] }
 
-if {[llength $faults]} {
-    foreach fault $faults { puts stderr "audit_netlist: $fault" }
-    puts "AUDIT FAIL"
-    exit 1
+set verdict [expr {[llength $faults] ? "AUDIT FAIL" : "AUDIT PASS"}]
+if {$report_path ne ""} {
+    set channel [open $report_path w]
+    puts $channel [join $lines \n]
+    foreach fault $faults { puts $channel "  fault: $fault" }
+    puts $channel $verdict
+    close $channel
 }
-puts "AUDIT PASS"
+
+foreach fault $faults { puts stderr "audit_netlist: $fault" }
+puts $verdict
+exit [expr {[llength $faults] ? 1 : 0}]
