@@ -122,35 +122,116 @@ audit-place: $(FLOW_RESULTS)/3_place.def
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, DEF, netlist, SPEF and the mode constraints are copied from the routed
-# design. The timing views are written one corner a session, from the
-# functional constraints without their driving cell, which would otherwise be
-# counted into every arc from an input.
-HANDOFF := $(BUILD)/handoff
+# GDS, DEF, netlist, SPEF and the database are copied from the routed design.
+# The mode constraints are written from the database with the tree built, one
+# file a mode and corner, because each port delay counts from the clock
+# arrival at that corner and is written as a plain number. The timing views
+# are written one corner a session, from the functional constraints without
+# their driving cell, which would otherwise be counted into every arc from an
+# input. Logs and scratch files stay in HANDOFF_WORK.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_LIBS     = $$(ls $(VIEWS_DIR)/asap7sc7p5t_*_$${corner}_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib
 
 handoff: $(FLOW_RESULTS)/6_final.def $(VIEWS_DONE)
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/citrine_ibc.gds
 	cp $(FLOW_RESULTS)/6_final.def $(HANDOFF)/citrine_ibc.def
+	cp $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/citrine_ibc.odb
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/citrine_ibc.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/citrine_ibc.spef
-	cp constraints/func.sdc $(HANDOFF)/citrine_ibc_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/citrine_ibc_shift.sdc
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/views.sdc
-	for corner in SS TT FF; do \
+	cp flow/views/restricted_views.tcl $(HANDOFF)/restricted_views.tcl
+	tclsh scripts/view_rules.tcl $(VIEWS_DIR) $(HANDOFF)/restricted_views.txt
+	tclsh scripts/audit_netlist.tcl $(FLOW_RESULTS)/6_final.v -views $(VIEWS_DIR) -top citrine_ibc \
+	  -report $(HANDOFF)/citrine_ibc_audit.txt > $(HANDOFF_WORK)/audit.log 2>&1 \
+	  || { cat $(HANDOFF_WORK)/audit.log; exit 1; }
+	CHAINS_DB=$(FLOW_RESULTS)/6_final.odb CHAINS_COUNT=8 CHAINS_RECORD=$(FLOW_RESULTS)/scan_chains.txt \
+	CHAINS_OUT=$(HANDOFF)/citrine_ibc_scan_chains.txt \
+	$(ROUTER_SCRIPT) scripts/scan_chains.tcl > $(HANDOFF_WORK)/scan_chains.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/scan_chains.log; exit 1; }
+	@grep -E '^(chain|scan chains)' $(HANDOFF_WORK)/scan_chains.log
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_THREADS=$(THREADS) HANDOFF_CORNER=$$corner HANDOFF_LIBS="$(HANDOFF_LIBS)" \
+	    HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    HANDOFF_SDC=constraints/$$mode.sdc HANDOFF_SDC_OUT=$(HANDOFF)/citrine_ibc_$${mode}_$$corner.sdc \
+	    $(ROUTER_SCRIPT) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	tclsh scripts/check_plain_sdc.tcl $(HANDOFF)/citrine_ibc_*.sdc
+	for corner in $(HANDOFF_CORNERS); do \
 	  lef=""; \
 	  if [ $$corner = SS ]; then lef=$(HANDOFF)/citrine_ibc.lef; fi; \
-	  HANDOFF_CORNER=$$corner HANDOFF_LEF_OUT=$$lef \
-	  HANDOFF_LIBS="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_$${corner}_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
-	  HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF)/views.sdc \
+	  grep -v '^set_driving_cell' $(HANDOFF)/citrine_ibc_func_$$corner.sdc > $(HANDOFF_WORK)/views_$$corner.sdc; \
+	  HANDOFF_THREADS=$(THREADS) HANDOFF_CORNER=$$corner HANDOFF_LEF_OUT=$$lef HANDOFF_LIBS="$(HANDOFF_LIBS)" \
+	  HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF_WORK)/views_$$corner.sdc \
 	  HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_LIB_OUT=$(HANDOFF)/citrine_ibc_$$corner.lib \
-	  $(ROUTER_SCRIPT) scripts/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	  $(ROUTER_SCRIPT) scripts/handoff.tcl > $(HANDOFF_WORK)/handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/handoff_$$corner.log; exit 1; }; \
 	  test -s $(HANDOFF)/citrine_ibc_$$corner.lib || { echo "handoff: no $$corner view"; exit 1; }; \
 	done
 	test -s $(HANDOFF)/citrine_ibc.lef
-	rm $(HANDOFF)/views.sdc
+	$(MAKE) --no-print-directory handoff-check
 	ls $(HANDOFF)
+
+# The hand-off side loads the netlist, SPEF, plain constraints and Liberty
+# alone, one corner a session, and must give the worst setup and hold of the
+# project's constraints on the same database within 1 ps, with every
+# endpoint constrained. The bad inputs in tests/cases must each fail.
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+
+handoff-check: $(VIEWS_DONE)
+	@test -s $(HANDOFF)/citrine_ibc_func_SS.sdc || { echo "handoff-check: run make handoff first"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/check $(HANDOFF_CASES)
+	@rm -f $(HANDOFF)/citrine_ibc_readback.txt
+	@for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    CHECK_ROLE=source CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DIR=$(HANDOFF_WORK)/check \
+	    CHECK_THREADS=$(THREADS) CHECK_LIBS="$(HANDOFF_LIBS)" CHECK_DB=$(HANDOFF)/citrine_ibc.odb \
+	    CHECK_SPEF=$(HANDOFF)/citrine_ibc.spef CHECK_SDC=constraints/$$mode.sdc \
+	    $(ROUTER_SCRIPT) scripts/handoff_check.tcl > $(HANDOFF_WORK)/check/source_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(HANDOFF_WORK)/check/source_$${mode}_$$corner.log; exit 1; }; \
+	    grep '^source' $(HANDOFF_WORK)/check/source_$${mode}_$$corner.log | tee -a $(HANDOFF)/citrine_ibc_readback.txt; \
+	  done; \
+	  CHECK_ROLE=readback CHECK_CORNER=$$corner CHECK_MODES="$(HANDOFF_MODES)" CHECK_DIR=$(HANDOFF_WORK)/check \
+	  CHECK_THREADS=$(THREADS) CHECK_LIBS="$(HANDOFF_LIBS)" CHECK_NETLIST=$(HANDOFF)/citrine_ibc.v \
+	  CHECK_SPEF=$(HANDOFF)/citrine_ibc.spef CHECK_SDC_DIR=$(HANDOFF) \
+	  $(ROUTER_SCRIPT) scripts/handoff_check.tcl > $(HANDOFF_WORK)/check/readback_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep '^hand-off' $(HANDOFF_WORK)/check/readback_$$corner.log | tee -a $(HANDOFF)/citrine_ibc_readback.txt; \
+	  if [ $$status -ne 0 ]; then grep -v '^read' $(HANDOFF_WORK)/check/readback_$$corner.log | tail -20; exit 1; fi; \
+	done
+	@tclsh scripts/check_plain_sdc.tcl $(HANDOFF)/citrine_ibc_*.sdc | tail -1
+	@python3 scripts/check_abstract.py --lef $(HANDOFF)/citrine_ibc.lef --def $(HANDOFF)/citrine_ibc.def \
+	  --config flow/config.mk
+	@for case in tests/cases/handoff_sdc_*.sdc; do \
+	  expect=$$(head -1 $$case | sed -n 's/^# expect: *//p'); \
+	  tclsh scripts/check_plain_sdc.tcl $$case > $(HANDOFF_CASES)/sdc.log 2>&1; \
+	  status=$$?; \
+	  if [ "$$expect" = PASS ] && [ $$status -ne 0 ]; then echo "$$case: expected PASS"; exit 1; fi; \
+	  if [ "$$expect" != PASS ] && { [ $$status -eq 0 ] || ! grep -qF "$${expect#FAIL }" $(HANDOFF_CASES)/sdc.log; }; then \
+	    echo "$$case: expected a failure with '$${expect#FAIL }'"; exit 1; fi; \
+	done
+	@for case in tests/cases/abstract_*.lef; do \
+	  expect=$$(head -1 $$case | sed -n 's/^# expect: *//p'); \
+	  python3 scripts/check_abstract.py --lef $$case --def tests/cases/abstract_pins.def \
+	    --config flow/config.mk > $(HANDOFF_CASES)/abstract.log 2>&1; \
+	  status=$$?; \
+	  if [ "$$expect" = PASS ] && [ $$status -ne 0 ]; then echo "$$case: expected PASS"; exit 1; fi; \
+	  if [ "$$expect" != PASS ] && [ $$status -eq 0 ]; then echo "$$case: expected a failure"; exit 1; fi; \
+	done
+	@cp $(HANDOFF)/citrine_ibc_*_SS.sdc $(HANDOFF_CASES)/
+	@sed -i -f tests/cases/handoff_readback_uncertainty.sed $(HANDOFF_CASES)/citrine_ibc_func_SS.sdc
+	@corner=SS; ! CHECK_ROLE=readback CHECK_CORNER=$$corner CHECK_MODES=func CHECK_DIR=$(HANDOFF_WORK)/check \
+	  CHECK_THREADS=$(THREADS) CHECK_LIBS="$(HANDOFF_LIBS)" CHECK_NETLIST=$(HANDOFF)/citrine_ibc.v \
+	  CHECK_SPEF=$(HANDOFF)/citrine_ibc.spef CHECK_SDC_DIR=$(HANDOFF_CASES) \
+	  $(ROUTER_SCRIPT) scripts/handoff_check.tcl > $(HANDOFF_CASES)/readback.log 2>&1
+	@grep -q 'func SS: setup' $(HANDOFF_CASES)/readback.log
+	@echo "handoff-check: both modes at every corner match, and every bad input failed"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -233,10 +314,10 @@ ci:
 	test $$failed -eq 0
 
 help:
-	@echo "targets: views synth audit-synth place layout picture handoff check-floorplan audit-place"
+	@echo "targets: views synth audit-synth place layout picture handoff handoff-check check-floorplan audit-place"
 	@echo "         bench-all model signoff-function signoff-early signoff ci"
 
 FORCE:
 
-.PHONY: views synth audit-synth place layout picture handoff check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final check-constraints equiv-place check-floorplan audit-place signoff-lock \
+.PHONY: views synth audit-synth place layout picture handoff handoff-check check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final check-constraints equiv-place check-floorplan audit-place signoff-lock \
         signoff-function signoff-early ci help FORCE
