@@ -7,7 +7,79 @@ upper-right quarter belongs to the reconstruction block, which drives the
 reference writes and strobes across the two notch edges. Ports, fields and
 registers are given in the Citrine-IBC interface specification.
 
-1. Clocks
+1. Hand-off set
+===============
+
+``make handoff`` writes the hand-off set into ``build/handoff`` from the
+layout of the last full sign-off run, and ends with ``make handoff-check``
+(section 6). The following table names that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - source of every file below
+     - the layout of the last full sign-off run
+   * - sign-off run of that layout
+     - **r07** (to be replaced by the release run)
+
+The following table lists the files. Files marked as copied are the routed
+layout's own. The others are written by ``make handoff`` from that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - File
+     - Content
+     - Made by
+   * - ``citrine_ibc.gds``
+     - layout with the cells merged in
+     - copied
+   * - ``citrine_ibc.def``
+     - placed and routed design, with the L as its die area
+     - copied
+   * - ``citrine_ibc.odb``
+     - routed database of the router, which OpenROAD cannot read (use the DEF)
+     - copied
+   * - ``citrine_ibc.v``
+     - routed netlist, flat, with the scan chains stitched
+     - copied
+   * - ``citrine_ibc.spef``
+     - parasitics extracted by the router from the routed design
+     - copied
+   * - ``citrine_ibc.lef``
+     - abstract with the L outline given by obstructions (section 7)
+     - written
+   * - ``citrine_ibc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing view of the block, one corner each, clock tree included
+     - written
+   * - ``citrine_ibc_func_SS.sdc`` and the other five
+     - plain constraints, one file for each mode (func, shift) and corner
+       (section 5)
+     - written
+   * - ``citrine_ibc_scan_chains.txt``
+     - scan chains traced from the routed database (section 9)
+     - written
+   * - ``citrine_ibc_audit.txt``
+     - netlist audit against the restricted cell list (section 8)
+     - written
+   * - ``citrine_ibc_readback.txt``
+     - worst setup and hold of the read-back check (section 6)
+     - written
+   * - ``restricted_views.tcl``
+     - the script that builds the restricted Liberty views from the kit
+     - copied from ``flow/views``
+   * - ``restricted_views.txt``
+     - its rules, and the cells that it removes from each library
+     - written from its manifest
+
+The netlist is timed with the restricted views of ``build/views`` and the
+SRAM view ``fakeram_256x64.lib``. The kit's own cell LEF and GDS, and its
+``fakeram_256x64`` LEF, complete the physical views.
+
+2. Clocks
 =========
 
 The following table gives the clocks.
@@ -30,9 +102,33 @@ The following table gives the clocks.
 
 The core clock tree enters at the bottom edge and is balanced at the inner
 corner. The ring node crosses to the core only through its own handshake, so
-the two clocks need no phase relation.
+the two clocks need no phase relation. The following table gives the
+insertion delay from the clock pin to the registers, from the clock report
+of the routed design, and the limits of the timing views.
 
-2. Resets
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay, SS (ps)
+     - Insertion delay, FF (ps)
+     - Minimum period, SS (ps)
+     - Largest minimum pulse width, SS (ps)
+   * - clk
+     - 211.5 to 268.1
+     - 122.2 to 159.7
+     - 969.4
+     - 100.3
+   * - ring_clk
+     - 117.8 to 142.2
+     - 66.6 to 80.2
+     - 509.3
+     - 56.0
+
+The timing views carry this delay in their clock-to-output arcs and input
+checks, so the parent's tree needs no allowance of its own for it.
+
+3. Resets
 =========
 
 Both resets are active low and asynchronous at the port, and each is
@@ -55,9 +151,11 @@ and the first accepted transfer.
 
 Either reset may be applied alone. A core reset clears the region tracker, so
 regions coded before it are never read until the encoder opens them again.
+Each reset port is bounded by a maximum delay of 1 ns to its synchronizer and
+has no hold check.
 
-3. Port budgets and pin edges
-=============================
+4. Ports and pins
+=================
 
 The following table gives the budgets, as input or output delay in the
 port's clock.
@@ -86,20 +184,339 @@ port's clock.
        scan_out 550 ps
 
 The ready of each link has the same budget as its data, in the other
-direction. Signals use M1 to M7, and M8 and M9 carry power only, so the
-parent routes over the block on M8 and M9 only where the straps leave room.
-The notch holds no pin, wire or strap of this block.
+direction. The budgets count from the mean clock arrival at the block's
+registers, not from the clock pin (section 5).
 
-4. Scan
+The following table gives the pins by edge, as the abstract places them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - bottom
+     - M5
+     - 183
+     - clk, rst_n, org_*, cmd_*, scan_en, scan_in, scan_out
+   * - left
+     - M4
+     - 102
+     - res_*, ring_clk, ring_rst_n, ring_in_*, ring_out_*
+   * - notch, horizontal edge (y = 64.26 um)
+     - M5
+     - 43
+     - ref_adv, ref_adv_region, ref_adv_new_ctu, ref_wr_addr, part of
+       ref_wr_data
+   * - notch, vertical edge (x = 102.816 um)
+     - M4
+     - 43
+     - ref_wr_valid, ref_wr_ready, the rest of ref_wr_data
+   * - over the core
+     - M9
+     - 2
+     - VDD and VSS, 19 straps each (section 7)
+
+The notch pins stand 0.1 um back from the notch edges, because the router
+applies end-of-line spacing against the notch. The parent's wire reaches
+them across that strip. The top and right edges hold no pin.
+
+5. Constraints
+==============
+
+The project's constraints (``constraints/func.sdc``, ``constraints/shift.sdc``)
+count each port budget from the mean clock arrival at the registers, through a
+helper of the sign-off installation. The hand-off files are written from the
+routed database with the clock tree built, and give the same budgets as plain
+numbers. An input delay is the budget plus the clock arrival at the reference
+register, its late arrival for -max and its early arrival for -min. An output
+delay is the budget less that arrival, early for -max and late for -min. The
+arrival depends on the corner, so there is one file for each mode and corner.
+Clocks are propagated. The files hold only SDC commands and object queries,
+and ``make handoff`` checks that they name no helper, procedure or variable.
+
+A timer that reads the plain files gives no common-path credit between the
+register that launches an output and the reference register, which it gives
+when the delay names that register. Output paths therefore read up to 15 ps
+worse in setup and 19 ps worse in hold than with the project's constraints.
+The worst paths of the block do not end at outputs, so its worst slack is the
+same (section 6).
+
+The timing views are written one corner a session from the plain functional
+constraints of that corner, without their driving cells, which would
+otherwise be counted into every arc from an input.
+
+6. Read-back check
+==================
+
+``make handoff-check`` times the hand-off set alone (netlist, SPEF, plain
+constraints and Liberty views, one corner a session) and compares it with the
+project's constraints read with the tree built on the same database and
+corner. Every figure must agree within 1 ps, every endpoint must be
+constrained, and ``check_setup`` must report the same gaps on both sides. The
+only gaps are the two reset ports, which have no input delay, and the first
+stages of their synchronizers, which have a maximum delay and no hold check.
+The check also holds the abstract to the DEF (section 7), and each of its bad
+inputs in ``tests/cases`` must fail. The following table gives the worst
+slack, which was the same on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - +29.2
+     - +18.9
+   * - func
+     - TT
+     - +148.0
+     - +14.3
+   * - func
+     - FF
+     - +206.8
+     - +8.4
+   * - shift
+     - SS
+     - +803.8
+     - +18.9
+   * - shift
+     - TT
+     - +870.4
+     - +14.3
+   * - shift
+     - FF
+     - +907.2
+     - +8.4
+
+These are the router's own figures on its extraction. Sign-off extracts
+afresh and gave +34 ps of setup at SS and +8 ps of hold at FF (README,
+section 1).
+
+7. Abstract, routing and power
+==============================
+
+7.1 Outline in the abstract
+---------------------------
+
+LEF 5.8 has no polygonal SIZE, and the kit's technology LEF defines no
+OVERLAP layer. The abstract therefore gives SIZE as the bounding rectangle,
+205.632 x 128.52 um, and the L by its obstructions. Every layer from the
+wells and implants to M9 is closed over two rectangles, the lower arm
+(0 to 205.632 by 0 to 64.26 um) and the upper arm (0 to 102.816 by 64.26 to
+128.52 um). The notch (102.816 to 205.632 by 64.26 to 128.52 um) holds no
+obstruction, pin, wire or strap on any layer. Pad is open over the whole
+block, which draws nothing on V9 or Pad.
+
+A parent tool thus sees a rectangular macro whose upper-right quarter is free
+on every layer, routes nothing over the L on M1 to M9, and may use Pad over
+the whole block. Where the parent's floorplan needs the notch for its own
+cells, it must allow the macro's bounding rectangle to overlap them.
+
+7.2 Layers over the block
+-------------------------
+
+The block's signals use M2 to M7, and M1 holds the cells and the rails. M8
+and M9 carry only the power grid of ``flow/pdn.tcl``. The M9 straps are
+vertical, 1.6 um wide, with a VSS and a VDD strap in each 10.8 um pitch. The
+following table gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Left edges (um)
+     - Over the upper arm
+     - Over the lower arm only
+   * - VSS
+     - 2.28 + 10.8 k
+     - 10 straps, y 1.071 to 127.449 um
+     - 9 straps, y 1.071 to 63.26 um
+   * - VDD
+     - 7.68 + 10.8 k
+     - 9 straps, y 1.071 to 127.449 um
+     - 10 straps, y 1.071 to 63.26 um
+
+M8 holds 31 horizontal pieces of 12.4 um, each joining two M9 straps of its
+net, and a landing pad of a via stack under each M9 strap at every rail. The
+3.8 um between M9 straps hold no metal of the block, but the abstract closes
+them, so a parent that routes there must take the block's shapes from the
+GDS and check them itself.
+
+7.3 Power connection
+--------------------
+
+The supply pins are the M9 straps, and the parent must land each rail on every
+strap. The static drop of the block was analyzed with the supply fed over
+every strap pin (``runs/r06_power_grid.rst``), at 64.06 mW with each bank at
+its Liberty power and 3 mW. The requirements allow 3% of drop per rail for the
+chip as a whole. The following table gives the share that the block uses and
+what is left for the parent's own drop down to the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block (at the straps to the worst cell)
+     - Left for the parent
+   * - VDD
+     - 1.40% (9.8 mV)
+     - 1.60% (11.2 mV)
+   * - VSS
+     - 1.32% (9.3 mV)
+     - 1.68% (11.7 mV)
+
+A trial feed through bumps 50 um apart on each rail gave 15 to 18% of drop
+on VDD on earlier grids (run r06, section 5), so every strap must be fed.
+
+8. Cell list and audit
+======================
+
+The foundry's restricted list is applied by ``restricted_views.tcl``, which
+only removes cells, so the kit's decks apply unchanged. The following table
+gives its rules and the cell types each removes, from ``restricted_views.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Removes
+     - Cell types
+   * - below_half_drive
+     - drive strength below 0.5
+     - 105
+   * - and_or_invert_over_four_inputs
+     - AOI or OAI gates with more than four inputs
+     - 66
+   * - slvt_sequential
+     - SLVT flip-flops, scan flops, clock gates and latches
+     - 33
+
+Of 606 cell types, 150 are removed. The audit of the routed netlist found no
+banned instance. The following table gives its counts of the 43,526
+standard-cell instances, without the eight banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold voltage
+     - Instances
+     - Share
+   * - LVT
+     - 13,051
+     - 29.98%
+   * - RVT
+     - 27,721
+     - 63.69%
+   * - SLVT
+     - 2,754
+     - 6.33% (limit 35%)
+
+9. Scan
 =======
 
-There are eight chains. Chains 0 to 6 are on clk and chain 7 on ring_clk. A
-chain's output changes on the rising edge of its clock. Chains are stitched
-by placement after the first global placement, and their lengths are taken
-from the stitched netlist. They are not yet fixed.
+There are eight chains, stitched by placement after the first global
+placement. Their lengths are fixed by the routed netlist. Every scan flop is
+an SDFH flop (8,130 SDFHx1 and five resized to x2 or x3) and drives QN only,
+so a bit is inverted once by each flop it passes, and also by each inverter
+that timing repair left on a link. Each
+chain ends in a scan_out gate, the AND of the last link and scan_en, so
+scan_out is 0 whenever scan_en is low. The following table gives the chains
+from ``citrine_ibc_scan_chains.txt``, which ``make handoff`` traces from the routed
+database and compares with the record of the stitch. The inversions count
+from scan_in to scan_out.
 
-5. Ring
-=======
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Ports
+     - Length
+     - Inversions
+     - scan_out shows a bit
+   * - 0
+     - clk
+     - scan_in[0], scan_out[0]
+     - 1,138
+     - 1,164
+     - as shifted in
+   * - 1
+     - clk
+     - scan_in[1], scan_out[1]
+     - 1,139
+     - 1,145
+     - inverted
+   * - 2
+     - clk
+     - scan_in[2], scan_out[2]
+     - 1,139
+     - 1,153
+     - inverted
+   * - 3
+     - clk
+     - scan_in[3], scan_out[3]
+     - 1,138
+     - 1,204
+     - as shifted in
+   * - 4
+     - clk
+     - scan_in[4], scan_out[4]
+     - 1,139
+     - 1,161
+     - inverted
+   * - 5
+     - clk
+     - scan_in[5], scan_out[5]
+     - 1,139
+     - 1,181
+     - inverted
+   * - 6
+     - clk
+     - scan_in[6], scan_out[6]
+     - 1,139
+     - 1,185
+     - inverted
+   * - 7
+     - ring_clk
+     - scan_in[7], scan_out[7]
+     - 164
+     - 166
+     - as shifted in
+
+The 8,135 flops are every register of the block. The file lists each chain's
+flops in shift order, position 0 next to scan_in, with the inversions from
+scan_in to each flop's SI pin.
+
+A shift runs as follows.
+
+1. Hold rst_n and ring_rst_n high. No scan flop has an asynchronous reset,
+   and the synchronizer stages are themselves on the chains, so while
+   scan_en is high the resets act on nothing.
+2. Run clk and ring_clk at 100 MHz with their rising edges less than 4 ns
+   apart (the shift simulation puts ring_clk 2.5 ns behind). Chains 0 to 6
+   shift on the rising edge of clk, chain 7 on the rising edge of ring_clk.
+3. Raise scan_en after both rising edges of a cycle and within 4 ns of each,
+   because it is timed against both clocks. Its high level also opens the
+   test enable of all 34 clock gates, so every register is clocked.
+4. Change scan_in[0] to scan_in[6] within 4 ns after a rising edge of clk,
+   and scan_in[7] within 4 ns after one of ring_clk. scan_out changes on the
+   rising edge of its clock and is settled 4 ns before the next one, where it
+   is sampled.
+5. After LENGTH edges the flop at position p holds the bit applied on edge
+   LENGTH - 1 - p, inverted once for each inversion before its SI pin. To
+   load a value into it, apply the value inverted that many times.
+6. A bit applied to scan_in appears on scan_out LENGTH edges later,
+   inverted when the chain's inversion count is odd.
+7. For capture, lower scan_en in the same window as in step 3, give the
+   capture edges, and raise it again for the next shift.
+
+10. Ring
+========
 
 The ring node registers each beat and forwards it one ring_clk cycle later,
 with the hops field less 1. The parent connects ring_out of one engine to
@@ -107,8 +524,8 @@ ring_in of the next. A window or lambda change takes effect only after a
 write to the commit register, and a search uses the copy that the core held
 when it started.
 
-6. Encoder obligations
-======================
+11. Encoder obligations
+=======================
 
 The encoder must keep the following rules. The engine checks some of them
 and sets a status bit, and the others are assumed.
@@ -128,3 +545,19 @@ and sets a status bit, and the others are assumed.
   CTU row.
 - Originals are sent in command order, four sub-blocks in z-order for a
   16x16 search.
+
+12. Estimates and limits
+========================
+
+The following figures are estimates or rest on partial checks.
+
+- The SRAM has a typical view only. The banks' timing carries twice the
+  derate of the logic, and their power, and so the drop of section 7.3, are
+  estimates.
+- The power of 64.06 mW comes from the activity of a zero-delay workload
+  simulation, which has no glitches, so it is an estimate.
+- The DRC deck of the sign-off command ran on 55 of the die's 273 windows,
+  and three more runs with other seeds drew other windows. Windows that no
+  run drew are unchecked.
+- The read-back check compares the router's own timing on both sides. The
+  hand-off files were not read by a second timer.
