@@ -559,5 +559,7 @@ The following figures are estimates or rest on partial checks.
 - The DRC deck of the sign-off command ran on 55 of the die's 273 windows,
   and three more runs with other seeds drew other windows. Windows that no
   run drew are unchecked.
-- The read-back check compares the router's own timing on both sides. The
-  hand-off files were not read by a second timer.
+- The read-back check compares the router's own timing on both sides.
+  OpenSTA read the functional files at SS once, by hand and not in the
+  check, and gave +29.2 ps of setup and +18.9 ps of hold, within 0.1 ps of
+  the router.
