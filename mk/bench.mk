@@ -54,27 +54,26 @@ bench-all: $(BENCH_BIN)
 # ----------------------------------------------------------------------------
 # Known faults, each must fail its run
 # ----------------------------------------------------------------------------
-# Each case in tests/cases/bench_fault_*.sed breaks one RTL file and names
-# the run that must fail on it. Fault builds skip C++ optimization because
-# one run is short, and assertions are off so that the bench's own checks
-# decide.
+# Each patch tests/cases/bench_fault_*.patch breaks the RTL and names the
+# run that must fail on it. The sign-off configuration plants the same
+# patches. Fault builds skip C++ optimization because one run is short, and
+# assertions are off so that the bench's own checks decide.
 FAULT_DIR    ?= build/cover/faults
-BENCH_FAULTS ?= $(sort $(wildcard tests/cases/bench_fault_*.sed))
+BENCH_FAULTS ?= $(sort $(wildcard tests/cases/bench_fault_*.patch))
 
 .PHONY: bench-faults
 
 bench-faults:
-	@test -n "$(BENCH_FAULTS)" || { echo "bench: no fault cases found"; exit 1; }
+	@test -n "$(BENCH_FAULTS)" || { echo "bench: no fault patches found"; exit 1; }
 	@status=0; \
 	for case in $(BENCH_FAULTS); do \
-	  name=$$(basename $$case .sed); \
-	  file=$$(sed -n 's/^# file \([^ ,]*\).*/\1/p' $$case); \
-	  run=$$(sed -n 's/.*caught by test=\([a-z0-9_]*\).*/\1/p' $$case); \
+	  name=$$(basename $$case .patch); \
+	  run=$$(sed -n '/^--- /q; s/.*test=\([a-z0-9_]*\).*/\1/p' $$case | head -n 1); \
 	  dir=$(FAULT_DIR)/$$name; \
-	  if [ -z "$$file" ] || [ -z "$$run" ]; then echo "$$name: no file or run named"; status=1; continue; fi; \
+	  if [ -z "$$run" ]; then echo "$$name: no run named"; status=1; continue; fi; \
 	  rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
-	  sed -f $$case $$file > $$dir/$$file; \
-	  if cmp -s $$file $$dir/$$file; then echo "$$name: changed nothing in $$file"; status=1; continue; fi; \
+	  patch -p1 --fuzz=0 -d $$dir < $$case > $$dir/patch.log 2>&1 \
+	    || { echo "$$name: patch does not apply, see $$dir/patch.log"; status=1; continue; }; \
 	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module citrine_ibc_tb --timescale 1ns/1ps -j $(THREADS) -DCITRINE_LANES=$(LANES) \
 	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
