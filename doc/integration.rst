@@ -227,14 +227,15 @@ them across that strip. The top and right edges hold no pin.
 
 The project's constraints (``constraints/func.sdc``, ``constraints/shift.sdc``)
 count each port budget from the mean clock arrival at the registers, through a
-helper of the sign-off installation. The hand-off files are written from the
+procedure file of the sign-off installation. The hand-off files are written from the
 routed database with the clock tree built, and give the same budgets as plain
 numbers. An input delay is the budget plus the clock arrival at the reference
 register, its late arrival for -max and its early arrival for -min. An output
 delay is the budget less that arrival, early for -max and late for -min. The
 arrival depends on the corner, so there is one file for each mode and corner.
 Clocks are propagated. The files hold only SDC commands and object queries,
-and ``make handoff`` checks that they name no helper, procedure or variable.
+and ``make handoff`` checks that they source no file and call no procedure or
+variable.
 
 A timer that reads the plain files gives no common-path credit between the
 register that launches an output and the reference register, which it gives
