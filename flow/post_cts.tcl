@@ -50,6 +50,11 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net clk -location [list $trunk_x
 global_connect
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------
 # SDC_FILE is no longer set in this step, so the flow passes the constraint
