@@ -257,7 +257,7 @@ signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE)
 # The sign-off command judges the routed design; the project's own scripts
 # cover what it does not measure. Every step runs, and the target fails if
 # any of them failed.
-SIGNOFF_STEPS := signoff-full audit-final check-floorplan-final clock-report reset-xcheck reset-xcheck-final scan-shift
+SIGNOFF_STEPS := signoff-full audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final
 
 signoff-full: $(FLOW_RESULTS)/6_final.def $(VIEWS_DONE)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
@@ -279,8 +279,25 @@ clock-report: $(FLOW_RESULTS)/6_final.def
 	  || { tail -20 $(FLOW_WORK)/clock_report.log; exit 1; }
 	@tail -20 $(FLOW_WORK)/clock_report.txt
 
+# Every cell of hold repair by the endpoint that it protects, with the clock
+# leaves at both ends, and the scan links by leaf
+hold-classes: $(FLOW_RESULTS)/6_final.def
+	HOLD_LIBS_SLOW="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_SS_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
+	HOLD_LIBS_FAST="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_FF_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
+	HOLD_DB=$(FLOW_RESULTS)/6_final.odb HOLD_SDC=constraints/func.sdc HOLD_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	HOLD_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
+	HOLD_TABLE=$(FLOW_WORK)/hold_classes.tsv HOLD_SUMMARY=$(FLOW_WORK)/hold_classes.txt \
+	$(ROUTER_SCRIPT) scripts/hold_classes.tcl > $(FLOW_WORK)/hold_classes.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/hold_classes.log; exit 1; }
+	@cat $(FLOW_WORK)/hold_classes.txt
+
 reset-xcheck-final: $(FLOW_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v XCHECK_DIR=$(BUILD)/verify/xcheck_final
+
+# The clock tree step orders the chains again, so the shift is simulated on
+# the routed netlist, with the chain file of that step.
+scan-shift-final: $(FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DIR=$(BUILD)/verify/scan_final
 
 signoff:
 	@passed=0; failed=0; \
@@ -319,5 +336,5 @@ help:
 
 FORCE:
 
-.PHONY: views synth audit-synth place layout picture handoff handoff-check check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final check-constraints equiv-place check-floorplan audit-place signoff-lock \
+.PHONY: views synth audit-synth place layout picture handoff handoff-check check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final scan-shift-final hold-classes check-constraints equiv-place check-floorplan audit-place signoff-lock \
         signoff-function signoff-early ci help FORCE

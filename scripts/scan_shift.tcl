@@ -99,7 +99,7 @@ foreach statement [split $text ";"] {
   if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\((.*)\)\s*$} $statement -> cell instance pins]} {
     continue
   }
-  if {![regexp {^(SDF|BUF|INV|HB)} $cell]} {
+  if {![regexp {^(SDF|BUF|INV|CKINV|HB)} $cell]} {
     continue
   }
   set instance [net_name $instance]
@@ -120,7 +120,7 @@ proc inversions_before {net} {
   set count 0
   for {set depth 0} {$depth < 64 && [dict exists $driver_of $net]} {incr depth} {
     set driver [dict get $driver_of $net]
-    if {[string match INV* [dict get $cell_of $driver]]} {
+    if {[regexp {^(INV|CKINV)} [dict get $cell_of $driver]]} {
       incr count
     }
     set net [dict get $input_of $driver]
