@@ -259,8 +259,11 @@ signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE)
 # any of them failed.
 SIGNOFF_STEPS := signoff-full audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final
 
+# SIGNOFF_ARGS passes --record or --release to the full run.
+SIGNOFF_ARGS ?=
+
 signoff-full: $(FLOW_RESULTS)/6_final.def $(VIEWS_DONE)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 audit-final: $(FLOW_RESULTS)/6_final.def
 	tclsh scripts/audit_netlist.tcl $(FLOW_RESULTS)/6_final.v -views $(VIEWS_DIR) -top citrine_ibc
