@@ -106,3 +106,77 @@ reason = "with LANES = 4 a group of two always fits its 16-sample segment, so th
 module = "rate_rank"
 text   = ["end else if (sort_active[s]) begin"]
 reason = "the slot registers are clocked through a gate opened only by an insert or a sort, so the empty else is reached only with the gate's test enable high in scan shift"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The review findings DR-17 to DR-21 and the protocol models' counterexamples,
+# one patch each in tests/cases, also run by make bench-faults and make
+# model-faults. A model fault needs rumur, and runs the model that it breaks.
+
+# DR-17, validity without the width field
+[[fault]]
+name    = "bench_fault_no_picture_width"
+patch   = "tests/cases/bench_fault_no_picture_width.patch"
+fails   = "bench:run/test=limits"
+
+[[fault]]
+name    = "refmem_protocol_no_picture_bounds"
+patch   = "tests/cases/refmem_protocol_no_picture_bounds.patch"
+command = "make model-check MODEL=refmem_protocol"
+says    = "model: refmem_protocol FAILED: invariant \"a valid read returns the samples of its CTU\" failed"
+
+# DR-18, new CTU inferred from a current region
+[[fault]]
+name    = "bench_fault_new_ctu_from_owner"
+patch   = "tests/cases/bench_fault_new_ctu_from_owner.patch"
+fails   = "bench:run/test=core_reset"
+
+[[fault]]
+name    = "refmem_protocol_no_new_ctu_flag"
+patch   = "tests/cases/refmem_protocol_no_new_ctu_flag.patch"
+command = "make model-check MODEL=refmem_protocol"
+says    = "model: refmem_protocol FAILED: invariant \"owners follow the encoder's CTUs\" failed"
+
+# DR-19, refresh request only while in reset
+[[fault]]
+name    = "bench_fault_request_in_reset"
+patch   = "tests/cases/bench_fault_request_in_reset.patch"
+fails   = "bench:run/test=core_reset"
+
+# DR-20, waiting command not aged
+[[fault]]
+name    = "bench_fault_age_from_start"
+patch   = "tests/cases/bench_fault_age_from_start.patch"
+fails   = "bench:run/test=newctu"
+
+[[fault]]
+name    = "refmem_protocol_age_from_start"
+patch   = "tests/cases/refmem_protocol_age_from_start.patch"
+command = "make model-check MODEL=refmem_protocol"
+says    = "model: refmem_protocol FAILED: invariant \"a valid read returns the samples of its CTU\" failed"
+
+# DR-21, queued row-7 write survives a strobe
+[[fault]]
+name    = "bench_fault_no_cancel"
+patch   = "tests/cases/bench_fault_no_cancel.patch"
+fails   = "bench:run/test=strobes"
+
+[[fault]]
+name    = "refmem_protocol_no_cancel"
+patch   = "tests/cases/refmem_protocol_no_cancel.patch"
+command = "make model-check MODEL=refmem_protocol"
+says    = "model: refmem_protocol FAILED: invariant \"a coded block holds the current CTU's samples\" failed"
+
+[[fault]]
+name    = "refmem_pipeline_no_cancel"
+patch   = "tests/cases/refmem_pipeline_no_cancel.patch"
+command = "make model-check MODEL=refmem_pipeline"
+says    = "model: refmem_pipeline FAILED: coded bit set by a write of an older CTU"
+
+# Interface rule, a command pending across the new-CTU strobe
+[[fault]]
+name    = "refmem_protocol_command_across_ctu"
+patch   = "tests/cases/refmem_protocol_command_across_ctu.patch"
+command = "make model-check MODEL=refmem_protocol"
+says    = "model: refmem_protocol FAILED: invariant \"a valid read returns the samples of its CTU\" failed"
