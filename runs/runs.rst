@@ -6,7 +6,9 @@ Every layout run that decided something is listed below, newest last. Slack
 figures are from the sign-off command where a sign-off run is named, and
 otherwise from the router's own extraction at the last stage reached. WNS and
 TNS are setup at SS in the functional mode, hold is the worst hold slack over
-every mode and corner, overflow is the global router's last count in tracks,
+every mode and corner, overflow is the global router's count in tracks at
+the end of its first route (and, from r07 on, after the repairs that
+follow),
 DRC is the router's marker count, and area is the standard-cell area (no
 fill) with its share of the free row area.
 
@@ -73,6 +75,33 @@ fill) with its share of the free row area.
      - +34
      - 0
      - +8 (FF, scan_in[7])
-     - 18
+     - 18 (25 after repair)
      - 0 (deck passes)
      - 6,315 (51.5 with taps)
+   * - t1
+     - none (trial, section 7 of r08)
+     - GDS
+     - +20.8 (router)
+     - 0
+     - not run
+     - 4 (0 after repair)
+     - 0
+     - not recorded
+   * - t2
+     - none (trial, section 7 of r08)
+     - GDS
+     - +33.1 (router)
+     - 0
+     - not run
+     - 31 (26 after repair)
+     - 0
+     - not recorded
+   * - r08
+     - 69907f8
+     - GDS, sign-off
+     - +31.0
+     - 0
+     - +9.6 (FF, ring_in_data[4])
+     - 25 (17 after repair)
+     - 0 (deck passes)
+     - 6,163 (50.3 with taps)
