@@ -185,7 +185,9 @@ port's clock.
 
 The ready of each link has the same budget as its data, in the other
 direction. The budgets count from the mean clock arrival at the block's
-registers, not from the clock pin (section 5).
+registers, not from the clock pin (section 5). For hold, every input may
+change from that arrival on (minimum input delay 0 ps), and every output is
+timed against a minimum output delay of 0 ps.
 
 The following table gives the pins by edge, as the abstract places them.
 
