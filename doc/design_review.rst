@@ -69,7 +69,8 @@ that covers each.
        cleared and marks a block of the next region.
      - serious
      - Bit set only in region k and only without a strobe since acceptance.
-     - test=strobes, both models
+     - test=strobes, both models, faults bench_fault_no_cancel,
+       refmem_protocol_no_cancel and refmem_pipeline_no_cancel
    * - DR-10
      - A 10 um SRAM channel leaves 6 um rows with no taps.
      - serious
@@ -110,7 +111,8 @@ that covers each.
      - floorplan check (orientation)
 
 A second review of the interface found five more cases. The following table
-gives them and how the design now handles each.
+gives them and how the design now handles each. Each named fault is planted by
+the sign-off command (runs/faults.rst).
 
 .. list-table::
    :header-rows: 1
@@ -126,28 +128,32 @@ gives them and how the design now handles each.
        when the next region opens.
      - serious
      - Validity bounded by the command's width and height fields.
-     - test=limits, message model
+     - test=limits, message model, faults bench_fault_no_picture_width
+       and refmem_protocol_no_picture_bounds
    * - DR-18
      - A core reset in mid-CTU loses track of which strobe starts the next
        CTU.
      - serious
      - ref_adv_new_ctu marks the first strobe of a CTU.
-     - test=core_reset, message model
+     - test=core_reset, message model, faults bench_fault_new_ctu_from_owner
+       and refmem_protocol_no_new_ctu_flag
    * - DR-19
      - A core reset shorter than a ring_clk cycle can leave cmd_ready low,
        because the refresh request is missed.
      - serious
      - The core holds its refresh request until the ring node answers.
-     - test=core_reset, test=ring_reset
+     - test=core_reset, test=ring_reset, fault bench_fault_request_in_reset
    * - DR-20
      - A waiting command takes the parity of the CTU in which it starts,
        not the one in which it was sent.
      - serious
      - A saturating age, counted from acceptance.
-     - test=newctu, message model
+     - test=newctu, message model, faults bench_fault_age_from_start
+       and refmem_protocol_age_from_start
    * - DR-21
      - An old row-7 write sets a coded bit in the new map when the same
        region reopens in the next CTU.
      - serious
      - Pending coded-bit updates are cancelled at a strobe.
-     - test=strobes, both models
+     - test=strobes, both models, faults bench_fault_no_cancel,
+       refmem_protocol_no_cancel and refmem_pipeline_no_cancel

@@ -439,8 +439,8 @@ already covers every write accepted before the strobe. It is kept, and it
 protects the map from a write into another region.
 
 The following table gives the faults that the models find. Each is kept as a
-script in tests/cases/ and is run by make model-faults, which fails if a fault
-goes unfound.
+patch in tests/cases/ and is run by make model-faults, which fails if a fault
+goes unfound. The sign-off command plants the same patches (runs/faults.rst).
 
 .. list-table::
    :header-rows: 1
