@@ -21,8 +21,9 @@ layout of the last full sign-off run, and ends with ``make handoff-check``
      - Value
    * - source of every file below
      - the layout of the last full sign-off run
-   * - sign-off run of that layout
-     - **r07** (to be replaced by the release run)
+   * - sign-off runs of that layout
+     - r08 (``runs/r08_hold_and_overflow.rst``) and the release run r09
+       (``runs/r09_release.rst``)
 
 The following table lists the files. Files marked as copied are the routed
 layout's own. The others are written by ``make handoff`` from that layout.
@@ -273,31 +274,31 @@ slack, which was the same on both sides.
      - Hold (ps)
    * - func
      - SS
-     - +29.2
-     - +18.9
+     - +21.6
+     - +28.0
    * - func
      - TT
-     - +148.0
-     - +14.3
+     - +158.1
+     - +17.2
    * - func
      - FF
-     - +206.8
-     - +8.4
+     - +216.2
+     - +9.9
    * - shift
      - SS
-     - +803.8
-     - +18.9
+     - +803.7
+     - +28.0
    * - shift
      - TT
-     - +870.4
-     - +14.3
+     - +870.2
+     - +17.2
    * - shift
      - FF
-     - +907.2
-     - +8.4
+     - +907.0
+     - +9.9
 
 These are the router's own figures on its extraction. Sign-off extracts
-afresh and gave +34 ps of setup at SS and +8 ps of hold at FF (README,
+afresh and gave +31.0 ps of setup at SS and +9.6 ps of hold at FF (README,
 section 1).
 
 7. Abstract, routing and power
@@ -355,8 +356,8 @@ GDS and check them itself.
 
 The supply pins are the M9 straps, and the parent must land each rail on every
 strap. The static drop of the block was analyzed with the supply fed over
-every strap pin (``runs/r06_power_grid.rst``), at 64.06 mW with each bank at
-its Liberty power and 3 mW. The requirements allow 3% of drop per rail for the
+every strap pin (``runs/r06_power_grid.rst``), at 63.94 mW with each bank at
+its Liberty power and 3 mW (run r08). The requirements allow 3% of drop per rail for the
 chip as a whole. The following table gives the share that the block uses and
 what is left for the parent's own drop down to the straps.
 
@@ -367,11 +368,11 @@ what is left for the parent's own drop down to the straps.
      - Block (at the straps to the worst cell)
      - Left for the parent
    * - VDD
-     - 1.40% (9.8 mV)
-     - 1.60% (11.2 mV)
+     - 1.44% (10.1 mV)
+     - 1.56% (10.9 mV)
    * - VSS
-     - 1.32% (9.3 mV)
-     - 1.68% (11.7 mV)
+     - 1.47% (10.3 mV)
+     - 1.53% (10.7 mV)
 
 A trial feed through bumps 50 um apart on each rail gave 15 to 18% of drop
 on VDD on earlier grids (run r06, section 5), so every strap must be fed.
@@ -400,7 +401,7 @@ gives its rules and the cell types each removes, from ``restricted_views.txt``.
      - 33
 
 Of 606 cell types, 150 are removed. The audit of the routed netlist found no
-banned instance. The following table gives its counts of the 43,526
+banned instance. The following table gives its counts of the 41,478
 standard-cell instances, without the eight banks.
 
 .. list-table::
@@ -410,20 +411,21 @@ standard-cell instances, without the eight banks.
      - Instances
      - Share
    * - LVT
-     - 13,051
-     - 29.98%
+     - 13,285
+     - 32.03%
    * - RVT
-     - 27,721
-     - 63.69%
+     - 25,777
+     - 62.15%
    * - SLVT
-     - 2,754
-     - 6.33% (limit 35%)
+     - 2,416
+     - 5.82% (limit 35%)
 
 9. Scan
 =======
 
-There are eight chains, stitched by placement after the first global
-placement. Their lengths are fixed by the routed netlist. Every scan flop is
+There are eight chains. They are stitched by position after the first global
+placement, and stitched again by clock leaf once the tree is built, so that a
+link seldom joins two leaves. Their lengths are fixed by the routed netlist. Every scan flop is
 an SDFH flop (8,130 SDFHx1 and five resized to x2 or x3) and drives QN only,
 so a bit is inverted once by each flop it passes, and also by each inverter
 that timing repair left on a link. Each
@@ -446,49 +448,49 @@ from scan_in to scan_out.
      - clk
      - scan_in[0], scan_out[0]
      - 1,138
-     - 1,164
+     - 1,144
      - as shifted in
    * - 1
      - clk
      - scan_in[1], scan_out[1]
      - 1,139
-     - 1,145
+     - 1,141
      - inverted
    * - 2
      - clk
      - scan_in[2], scan_out[2]
      - 1,139
-     - 1,153
+     - 1,145
      - inverted
    * - 3
      - clk
      - scan_in[3], scan_out[3]
      - 1,138
-     - 1,204
+     - 1,138
      - as shifted in
    * - 4
      - clk
      - scan_in[4], scan_out[4]
      - 1,139
-     - 1,161
+     - 1,143
      - inverted
    * - 5
      - clk
      - scan_in[5], scan_out[5]
      - 1,139
-     - 1,181
+     - 1,147
      - inverted
    * - 6
      - clk
      - scan_in[6], scan_out[6]
      - 1,139
-     - 1,185
+     - 1,181
      - inverted
    * - 7
      - ring_clk
      - scan_in[7], scan_out[7]
      - 164
-     - 166
+     - 164
      - as shifted in
 
 The 8,135 flops are every register of the block. The file lists each chain's
@@ -557,7 +559,7 @@ The following figures are estimates or rest on partial checks.
 - The SRAM has a typical view only. The banks' timing carries twice the
   derate of the logic, and their power, and so the drop of section 7.3, are
   estimates.
-- The power of 64.06 mW comes from the activity of a zero-delay workload
+- The power of 63.94 mW comes from the activity of a zero-delay workload
   simulation, which has no glitches, so it is an estimate.
 - The DRC deck of the sign-off command ran on 55 of the die's 273 windows,
   and three more runs with other seeds drew other windows. Windows that no
