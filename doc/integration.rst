@@ -565,6 +565,6 @@ The following figures are estimates or rest on partial checks.
   and three more runs with other seeds drew other windows. Windows that no
   run drew are unchecked.
 - The read-back check compares the router's own timing on both sides.
-  OpenSTA read the functional files at SS once, by hand and not in the
-  check, and gave +29.2 ps of setup and +18.9 ps of hold, within 0.1 ps of
-  the router.
+  OpenSTA read the hand-off netlist, SPEF and functional file at SS of the
+  r08 layout once, by hand and not in the check, and gave +21.7 ps of setup
+  and +28.0 ps of hold, within 0.1 ps of the router.
