@@ -105,3 +105,12 @@ fill) with its share of the free row area.
      - 25 (17 after repair)
      - 0 (deck passes)
      - 6,163 (50.3 with taps)
+   * - r09
+     - dbeb300
+     - GDS, release sign-off
+     - +31.0
+     - 0
+     - +9.6 (FF, ring_in_data[4])
+     - 25 (17 after repair)
+     - 0 (deck passes)
+     - 6,163 (50.3 with taps)
