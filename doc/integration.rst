@@ -222,8 +222,9 @@ The following table gives the pins by edge, as the abstract places them.
      - VDD and VSS, 19 straps each (section 7)
 
 The notch pins stand 0.1 um back from the notch edges, because the router
-applies end-of-line spacing against the notch. The parent's wire reaches
-them across that strip. The top and right edges hold no pin.
+applies end-of-line spacing against the notch. The parent's wire must reach
+them across that strip, under the obstruction of the pin's own layer. No
+parent router has been tried on them. The top and right edges hold no pin.
 
 5. Constraints
 ==============
@@ -242,8 +243,9 @@ variable.
 
 A timer that reads the plain files gives no common-path credit between the
 register that launches an output and the reference register, which it gives
-when the delay names that register. Output paths therefore read up to 15 ps
-worse in setup and 19 ps worse in hold than with the project's constraints.
+when the delay names that register. Output paths therefore read worse than
+with the project's constraints, by up to 15 ps in setup and 19 ps in hold on
+the layout of run r07.
 The worst paths of the block do not end at outputs, so its worst slack is the
 same (section 6).
 
