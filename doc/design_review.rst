@@ -87,8 +87,9 @@ that covers each.
      - minor
      - V registers at the inner corner drive the pins, one write-data
        register.
-     - hold at FF after the first route, and run r07 (2,981 hold buffers,
-       hold +8 ps at FF)
+     - hold at FF after the first route, run r07 (2,981 hold buffers, most
+       of them on scan links, hold +8 ps at FF), and run r08 (959, of them
+       136 at SRAM pins, hold +9.6 ps at FF)
    * - DR-13
      - L1 and L2 are as long as L3, 930 to 1,040 ps.
      - minor

@@ -178,6 +178,12 @@ Uncertainty is 30 ps for setup and 8 ps for hold in both modes, with 5% OCV.
 Timing the scan enable in shift mode also checks the change between shift and
 capture.
 
+Every register is a scan flop on one of eight chains, seven of equal length
+on clk and one on ring_clk. The chains are stitched by position after the
+first placement and ordered again by clock leaf once the tree is built, so
+that a shift link, which has no logic, seldom joins two leaves and needs no
+hold buffer (run r08).
+
 7. Crossings
 ============
 
