@@ -242,8 +242,10 @@ signoff-lock:
 	signoff lock
 
 # The sign-off corners name the restricted views, so they are built first.
-signoff-function: $(VIEWS_DONE)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+# The placed design stands in for the routed one, so that the run also prints
+# the outline goal and judges the placement.
+signoff-function: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,placement,goals -D stage=3_place
 
 equiv-place: $(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_RESULTS)/3_place.v
@@ -318,7 +320,7 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := signoff-function place check-constraints check-floorplan audit-place equiv-place check-cases verify-cases signoff-early
+CI_STEPS := place signoff-function check-constraints check-floorplan audit-place equiv-place check-cases verify-cases signoff-early
 
 ci:
 	@passed=0; failed=0; \

@@ -6,15 +6,17 @@ include = "signoff/citrine_ibc.limits.toml"
 design  = "design.json"
 
 # Another layout can be judged with -D layout=FOLDER, which must hold the
-# flow's 6_final.def and 6_final.gds.
+# flow's 6_final.def and 6_final.gds. Continuous integration judges the
+# placed design's outline and placement with -D stage=3_place.
 [vars]
 layout = "build/flow/results/asap7/citrine_ibc/base"
+stage  = "6_final"
 synth  = "build/synth/citrine_ibc.v"
 
 [files]
 synth = "$synth"
-def   = "$layout/6_final.def"
-gds   = "$layout/6_final.gds"
+def   = "$layout/$stage.def"
+gds   = "$layout/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
