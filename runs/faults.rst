@@ -21,7 +21,7 @@ finding.
 
 The fault check ran at commit 62508fb with four cores::
 
-    signoff run signoff/citrine_ibc.toml --only faults -j 4 -v --out /var/cache/citrine_ibc/faults_out
+    signoff run signoff/citrine_ibc.toml --only faults -j 4 -v --out FOLDER
 
 2. Results
 ==========
