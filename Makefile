@@ -245,7 +245,7 @@ signoff-lock:
 # The placed design stands in for the routed one, so that the run also prints
 # the outline goal and judges the placement.
 signoff-function: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,placement,goals -D stage=3_place
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,placement,goals -D stage=3_place -v
 
 equiv-place: $(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_RESULTS)/3_place.v
