@@ -72,3 +72,16 @@ listed in the README, section 3.
   scan outputs are compared only with scan_en at 0.
 - Two mutants survive, both in redundant logic (``runs/r07_signoff.rst``,
   section 3).
+
+4. Repeat from a clean checkout of the release
+==============================================
+
+``make signoff THREADS=8`` and then ``make handoff THREADS=8`` ran in a fresh
+clone of the release commit ff97c4d (tag ``v1.0``) with an empty build
+folder, in 50 minutes. The routed DEF came out equal to that of r08, byte for
+byte. The sign-off command gave ``SIGNOFF PASS citrine_ibc: 29 passed``, with
+lock not applicable because the clone has no lock folder beside it, and the
+record check found all 16 figures equal to ``runs/signoff.csv``. All eight
+steps of the target passed, and so did ``make handoff`` with its read-back
+check (``handoff-check: both modes at every corner match, and every bad
+input failed``). Every figure of the README's table was repeated.
