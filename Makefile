@@ -207,7 +207,7 @@ handoff-check: $(VIEWS_DONE)
 	done
 	@tclsh scripts/check_plain_sdc.tcl $(HANDOFF)/citrine_ibc_*.sdc | tail -1
 	@python3 scripts/check_abstract.py --lef $(HANDOFF)/citrine_ibc.lef --def $(HANDOFF)/citrine_ibc.def \
-	  --config flow/config.mk
+	  --gds $(HANDOFF)/citrine_ibc.gds --config flow/config.mk
 	@for case in tests/cases/handoff_sdc_*.sdc; do \
 	  expect=$$(head -1 $$case | sed -n 's/^# expect: *//p'); \
 	  tclsh scripts/check_plain_sdc.tcl $$case > $(HANDOFF_CASES)/sdc.log 2>&1; \
@@ -224,6 +224,10 @@ handoff-check: $(VIEWS_DONE)
 	  if [ "$$expect" = PASS ] && [ $$status -ne 0 ]; then echo "$$case: expected PASS"; exit 1; fi; \
 	  if [ "$$expect" != PASS ] && [ $$status -eq 0 ]; then echo "$$case: expected a failure"; exit 1; fi; \
 	done
+	@python3 tests/cases/abstract_gds_drop_pin.py $(HANDOFF)/citrine_ibc.gds $(HANDOFF_CASES)/drop_pin.gds
+	@! python3 scripts/check_abstract.py --lef $(HANDOFF)/citrine_ibc.lef --def $(HANDOFF)/citrine_ibc.def \
+	  --gds $(HANDOFF_CASES)/drop_pin.gds --config flow/config.mk > $(HANDOFF_CASES)/abstract_gds.log 2>&1
+	@grep -q 'has no GDS pin shape' $(HANDOFF_CASES)/abstract_gds.log
 	@cp $(HANDOFF)/citrine_ibc_*_SS.sdc $(HANDOFF_CASES)/
 	@sed -i -f tests/cases/handoff_readback_uncertainty.sed $(HANDOFF_CASES)/citrine_ibc_func_SS.sdc
 	@corner=SS; ! CHECK_ROLE=readback CHECK_CORNER=$$corner CHECK_MODES=func CHECK_DIR=$(HANDOFF_WORK)/check \

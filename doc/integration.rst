@@ -263,7 +263,8 @@ corner. Every figure must agree within 1 ps, every endpoint must be
 constrained, and ``check_setup`` must report the same gaps on both sides. The
 only gaps are the two reset ports, which have no input delay, and the first
 stages of their synchronizers, which have a maximum delay and no hold check.
-The check also holds the abstract to the DEF (section 7), and each of its bad
+The check also holds the abstract to the DEF and to the pin shapes and labels
+of the GDS (section 7), and each of its bad
 inputs in ``tests/cases`` must fail. The following table gives the worst
 slack, which was the same on both sides.
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_abstract.py : hand-off LEF against the L outline and the DEF
+# check_abstract.py : hand-off LEF against the L outline, DEF and GDS
 # ============================================================================
 
 import argparse
@@ -94,6 +94,39 @@ def read_def(path):
     return die, pins
 
 
+# Pin shapes and labels of the streamed GDS, by layer and datatype
+GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
+GDS_PIN = 251
+GDS_LABEL = 2
+
+
+def read_gds(path):
+    """Pin rectangles by layer, and label positions by text, in DEF units."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    scale = layout.dbu * DBU
+    shapes = defaultdict(set)
+    labels = defaultdict(list)
+    for name, number in GDS_LAYERS.items():
+        pin_layer = layout.find_layer(number, GDS_PIN)
+        if pin_layer is not None:
+            for shape in top.shapes(pin_layer).each():
+                box = shape.bbox()
+                shapes[name].add(tuple(int(round(value * scale))
+                                       for value in (box.left, box.bottom, box.right, box.top)))
+        label_layer = layout.find_layer(number, GDS_LABEL)
+        if label_layer is not None:
+            for shape in top.shapes(label_layer).each():
+                if shape.is_text():
+                    point = shape.text.trans.disp
+                    labels[shape.text.string].append(
+                        (name, int(round(point.x * scale)), int(round(point.y * scale))))
+    return shapes, labels
+
+
 def inside(rect, box):
     return box[0] <= rect[0] and box[1] <= rect[1] and rect[2] <= box[2] and rect[3] <= box[3]
 
@@ -129,6 +162,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--gds")
     args = parser.parse_args()
 
     width = to_dbu(config_value(args.config, "DIE_WIDTH"))
@@ -178,6 +212,29 @@ def main():
         for layer, rect in lef_pins.get(name, ()):
             if overlap(rect, notch):
                 faults.append("pin %s lies in the notch" % name)
+
+    # Pins where the GDS has them: every LEF pin rectangle is a pin shape of
+    # the GDS on its layer, every GDS pin shape is a LEF pin rectangle, and
+    # each pin's label lies on one of its rectangles.
+    if args.gds:
+        gds_shapes, gds_labels = read_gds(args.gds)
+        lef_shapes = defaultdict(set)
+        for name, shapes in lef_pins.items():
+            for layer, rect in shapes:
+                lef_shapes[layer].add(rect)
+                if rect not in gds_shapes.get(layer, set()):
+                    faults.append("pin %s has no GDS pin shape at %s on %s" % (name, rect, layer))
+            placed = [(layer, x, y) for layer, x, y in gds_labels.get(name, [])
+                      if any(layer == pin_layer and rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
+                             for pin_layer, rect in shapes)]
+            if not placed:
+                faults.append("pin %s has no GDS label on its shapes" % name)
+        for layer, rects in sorted(gds_shapes.items()):
+            for rect in sorted(rects - lef_shapes.get(layer, set())):
+                faults.append("GDS pin shape %s on %s is no LEF pin" % (rect, layer))
+        print("check_abstract: %d pin shapes and %d labels compared with %s"
+              % (sum(len(rects) for rects in gds_shapes.values()),
+                 sum(len(points) for points in gds_labels.values()), args.gds))
 
     # Pins by edge
     edges = defaultdict(lambda: defaultdict(int))
