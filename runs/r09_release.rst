@@ -85,3 +85,10 @@ record check found all 16 figures equal to ``runs/signoff.csv``. All eight
 steps of the target passed, and so did ``make handoff`` with its read-back
 check (``handoff-check: both modes at every corner match, and every bad
 input failed``). Every figure of the README's table was repeated.
+
+After the release, commit 662a083 extended the abstract check of ``make
+handoff-check`` to the GDS: every LEF pin rectangle must be a pin shape of
+the GDS on its layer, every GDS pin shape a LEF pin, and each label must lie
+on its pin. Run on the hand-off set of this clean checkout, it compared 409
+pin shapes and 373 labels and passed, and its bad input (the GDS with one
+pin shape removed) failed.
