@@ -101,8 +101,13 @@ check-constraints: $(FLOW_RESULTS)/3_place.def
 	  echo "constraints match nothing in the flow logs"; exit 1; \
 	else echo "constraints: every object matched"; fi
 
+# The placed design has no clock tree and no hold repair yet, which added
+# 2.8 points between placement and routing in run r05, so its utilization
+# is held to a band from 46% up to the routed band's top.
+PLACED_BAND := 6.0 0.5
+
 check-floorplan: $(FLOW_RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk --band $(PLACED_BAND)
 
 # Each of the project's own layout checks must fail on its bad input.
 check-cases: $(VIEWS_DONE)

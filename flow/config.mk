@@ -83,6 +83,9 @@ export SCAN_CHAIN_FILE     ?= $(RESULTS_DIR)/scan_chains.txt
 # Utilization is taken over the rows, which already exclude the notch, the
 # macros and their halos.
 export UTILIZATION_TARGET   = 52
+# Points below and above the target that the routed design may lie, the band
+# that the outline of release 1.1 was derived for
+export UTILIZATION_BAND     = 0.5 0.5
 export PLACE_DENSITY       ?= 0.62
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -237,8 +237,7 @@ def check_utilization(design, sizes, settings, band, result):
 
 def check_pins(design, bounds, corner, result):
     tolerance = 0.05
-    # the notch pins stand 0.1 um back from the notch edges (flow/pins.tcl)
-    notch_tolerance = 0.15
+    notch_tolerance = tolerance
     wrong = []
     expected = 0
     for name, pin in design.pins.items():
@@ -452,8 +451,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files")
-    parser.add_argument("--band", nargs=2, type=float, default=[8.0, 2.0],
-                        help="utilization allowed below and above the target, in points")
+    parser.add_argument("--band", nargs=2, type=float,
+                        help="utilization allowed below and above the target, in points "
+                             "(default UTILIZATION_BAND of the settings)")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME")
@@ -465,9 +465,13 @@ def main():
         settings = read_config(args.config)
         sizes = read_lef_sizes(lefs)
         design = Design(args.def_file)
-        for key in ("DIE_WIDTH", "DIE_HEIGHT", "CORE_MARGIN", "UTILIZATION_TARGET", "TAP_REACH", "SCAN_CHAINS"):
+        for key in ("DIE_WIDTH", "DIE_HEIGHT", "CORE_MARGIN", "UTILIZATION_TARGET", "UTILIZATION_BAND",
+                    "TAP_REACH", "SCAN_CHAINS"):
             if key not in settings:
                 raise ValueError("%s is not set in %s" % (key, args.config))
+        band = args.band or [float(value) for value in settings["UTILIZATION_BAND"].split()]
+        if len(band) != 2:
+            raise ValueError("UTILIZATION_BAND needs two values, below and above the target")
     except (OSError, ValueError, AttributeError) as error:
         print("FAIL setup               %s" % error)
         return 1
@@ -475,7 +479,7 @@ def main():
     result = Result()
     bounds, corner = check_outline(design, settings, result)
     check_notch(design, sizes, bounds, corner, result)
-    check_utilization(design, sizes, settings, args.band, result)
+    check_utilization(design, sizes, settings, band, result)
     check_pins(design, bounds, corner, result)
     check_macros(design, sizes, bounds, corner, settings, result)
     check_taps(design, settings, result)
