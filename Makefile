@@ -12,6 +12,7 @@ THREADS      ?= 4
 
 include tools/tools.mk
 include mk/bench.mk
+include mk/parent.mk
 -include mk/model.mk
 -include mk/verify.mk
 
@@ -227,7 +228,8 @@ handoff-check: $(VIEWS_DONE)
 	    --config flow/config.mk > $(HANDOFF_CASES)/abstract.log 2>&1; \
 	  status=$$?; \
 	  if [ "$$expect" = PASS ] && [ $$status -ne 0 ]; then echo "$$case: expected PASS"; exit 1; fi; \
-	  if [ "$$expect" != PASS ] && [ $$status -eq 0 ]; then echo "$$case: expected a failure"; exit 1; fi; \
+	  if [ "$$expect" != PASS ] && { [ $$status -eq 0 ] || ! grep -qF -- "$${expect#FAIL }" $(HANDOFF_CASES)/abstract.log; }; then \
+	    echo "$$case: expected a failure with '$${expect#FAIL }'"; exit 1; fi; \
 	done
 	@python3 tests/cases/abstract_gds_drop_pin.py $(HANDOFF)/citrine_ibc.gds $(HANDOFF_CASES)/drop_pin.gds
 	@! python3 scripts/check_abstract.py --lef $(HANDOFF)/citrine_ibc.lef --def $(HANDOFF)/citrine_ibc.def \
@@ -240,7 +242,8 @@ handoff-check: $(VIEWS_DONE)
 	  CHECK_SPEF=$(HANDOFF)/citrine_ibc.spef CHECK_SDC_DIR=$(HANDOFF_CASES) \
 	  $(ROUTER_SCRIPT) scripts/handoff_check.tcl > $(HANDOFF_CASES)/readback.log 2>&1
 	@grep -q 'func SS: setup' $(HANDOFF_CASES)/readback.log
-	@echo "handoff-check: both modes at every corner match, and every bad input failed"
+	@$(MAKE) --no-print-directory parent-route parent-route-cases
+	@echo "handoff-check: both modes at every corner match, the parent routes to every pin, and every bad input failed"
 
 # ----------------------------------------------------------------------------
 # Sign-off
