@@ -333,6 +333,19 @@ one over each SRAM channel, with M8 straps at the same pitch. The 24 mW of the
 eight SRAMs enters through their own M4 pins from the channel straps and does
 not load the rails. These figures are estimates until the first IR analysis.
 
+Run r06 replaced that first grid with a VSS and a VDD strap in every 10.8 um
+on both M8 and M9 (``runs/r06_power_grid.rst``). Release 1.1 keeps the pitch,
+which left 1.44% of drop in run r08 against the 3% limit, and sets the
+offsets from the outline. A strap that crosses an inner core edge of the L
+is cut back to the lower arm, and the rail ends beside the notch, where the
+worst drop of release 1.0 lay, then lose their nearest stack. Each offset is
+therefore chosen so that the inner core edge falls in the middle of the
+3.8 um gap between two straps, which gives 4.86 um on M9 (edge at
+x = 100.44 um) and 4.59 um on M8 (edge at y = 62.37 um) for the outline of
+release 1.1, against 2.0 um on both in release 1.0. The read-bus band
+between bank 4 and the notch is crossed by four M9 straps (three in release
+1.0), whose stacks close part of the M4 and M6 tracks there.
+
 10. Restricted cell list
 ========================
 

@@ -23,7 +23,6 @@ proc dbu { value } {
 # ----------------------------------------------------------------------------
 # Each pitch holds a VSS and a VDD strap, half a pitch apart
 set strap_width  1.6
-set strap_offset 2.0
 set m9_pitch     10.8
 set m8_pitch     10.8
 set gap_margin   1.0
@@ -35,6 +34,33 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
+
+# Strap offsets from the notch
+# A strap that crosses an inner core edge of the L is cut back to the lower
+# arm, and the rail ends beside the notch then lose their nearest stack. The
+# offsets are therefore set so that the inner core edges of both arms fall in
+# the middle of the gap between two straps.
+set die    [$block getDieArea]
+set margin [um [expr { [$core xMin] - [$die xMin] }]]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if { $x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax] } {
+    set inner_x [expr { [um $x] - $margin }]
+    set inner_y [expr { [um $y] - $margin }]
+  }
+}
+proc mid_gap_offset { start edge pitch width } {
+  set half [expr { $pitch / 2.0 }]
+  set offset [expr { fmod($edge - $start - $half / 2.0, $half) }]
+  if { $offset < $width } {
+    set offset [expr { $offset + $half }]
+  }
+  return [expr { round($offset * 1000.0) / 1000.0 }]
+}
+set m9_offset [mid_gap_offset $core_x0 $inner_x $m9_pitch $strap_width]
+set m8_offset [mid_gap_offset $core_y0 $inner_y $m8_pitch $strap_width]
+utl::info FLW 942 [format "Strap offsets M9 %.3f um, M8 %.3f um, inner core edges at x %.3f and y %.3f" \
+  $m9_offset $m8_offset $inner_x $inner_y]
 
 # ----------------------------------------------------------------------------
 # M8 gaps
@@ -48,11 +74,11 @@ set core_y1 [um [$core yMax]]
 set blockages {}
 
 set strap_index 0
-for { set y [expr { $core_y0 + $strap_offset }] } { $y + $strap_width < $core_y1 } \
+for { set y [expr { $core_y0 + $m8_offset }] } { $y + $strap_width < $core_y1 } \
     { set y [expr { $y + $m8_pitch / 2.0 }] } {
   for { set pair [expr { $strap_index % 3 }] } \
-      { $core_x0 + $strap_offset + $pair * $m9_pitch < $core_x1 } { incr pair 3 } {
-    set gap_x0 [expr { $core_x0 + $strap_offset + $pair * $m9_pitch - $gap_margin }]
+      { $core_x0 + $m9_offset + $pair * $m9_pitch < $core_x1 } { incr pair 3 } {
+    set gap_x0 [expr { $core_x0 + $m9_offset + $pair * $m9_pitch - $gap_margin }]
     set gap_x1 [expr { $gap_x0 + $m9_pitch / 2.0 + $strap_width + 2 * $gap_margin }]
     lappend blockages [odb::dbObstruction_create $block $m8 \
       [dbu $gap_x0] [dbu [expr { $y - $band_margin }]] \
@@ -101,9 +127,9 @@ dict for {arm box} $arms {
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width $strap_width -pitch $m8_pitch -offset $strap_offset \
+add_pdn_stripe -grid mesh -layer M8 -width $strap_width -pitch $m8_pitch -offset $m8_offset \
   -spacing [expr { $m8_pitch / 2.0 - $strap_width }]
-add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $m9_pitch -offset $strap_offset \
+add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $m9_pitch -offset $m9_offset \
   -spacing [expr { $m9_pitch / 2.0 - $strap_width }]
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 pdngen
@@ -128,7 +154,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset $strap_offset \
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset $m9_offset \
   -spacing [expr { $m9_pitch / 2.0 - $strap_width }]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
