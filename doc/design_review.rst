@@ -158,3 +158,69 @@ the sign-off command (runs/faults.rst).
      - Pending coded-bit updates are cancelled at a strobe.
      - test=strobes, both models, faults bench_fault_no_cancel,
        refmem_protocol_no_cancel and refmem_pipeline_no_cancel
+
+The plan of the release 1.1 outline (spec section 8 and the strap offsets of
+section 9) was reviewed against the requirements before its first layout,
+with the floorplan of the new outline at hand. The following table gives the
+findings and what was done with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - The notch pins were moved onto the notch edges. The flow closes the
+       notch with an obstruction on every layer, so each M4 and M5 notch
+       pin abuts its layer's obstruction at 0 um, where release 1.0 kept
+       0.1 um, and the router keeps 0.072 um from an obstruction.
+     - serious
+     - The notch obstruction of M4 and M5 is cut back by that spacing beside
+       and beyond each notch pin (``flow/pins.tcl``), so the pins stand on
+       the edge and the router can reach them. The floorplan check now
+       requires every pin on its edge.
+     - floorplan check (case floorplan_notch_setback), router markers and
+       the routing check of the sign-off command on run r10
+   * - DR-23
+     - The drop limit is shared with the parent. The rows shrink from
+       12,416 to 11,909 um\ :sup:`2` for the same logic power, so the rail
+       current density rises by about 4%, and the block's 1.47% on VSS
+       would become about 1.53%, less than the 1.53% left to the parent in
+       release 1.0.
+     - minor
+     - The share left to the parent is given again from the measured drop
+       of release 1.1 (``doc/integration.rst``, section 7.3). The limit of
+       the requirements applies to the block as built.
+     - IR check of the sign-off command on run r10
+   * - DR-24
+     - Four M9 straps cross the read-bus band beside bank 4 (three in
+       release 1.0), and the band is 17.3 um high (18.1 um). Release 1.0
+       already overflowed by 17 to 25 tracks on three strap columns there.
+     - minor
+     - Judged at global route before detailed routing (``runs/r10_outline.rst``).
+     - global route of run r10
+   * - DR-25
+     - Counted over the L less macros and halos (12,336 um\ :sup:`2`), the
+       predicted cells fill 50.6%, below the band.
+     - minor
+     - The free area is the rows, as in release 1.0, and the spec now says
+       that the 1.08 um core margin is not free area, since no cell can
+       stand in it.
+     - floorplan check of the routed design
+   * - DR-26
+     - Both H = 127.44 um (51.7%) and H = 126.9 um (52.4%) lie inside the
+       band, and the chosen outline has 0.1 point of headroom.
+     - minor
+     - The spec says so, and names the fall-back outline.
+     - floorplan check of the routed design on run r10
+   * - DR-27
+     - The read-bus length of 104 um is measured to rd_out[0]; rd_out[63]
+       stands 18.2 um further along the pin edge, 122 um from the inner
+       corner. The notch pins take a quarter of their span, not a fifth.
+     - minor
+     - Both figures corrected in the spec.
+     - setup at SS on run r10

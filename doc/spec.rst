@@ -239,8 +239,11 @@ The following table derives the first outline.
      - upper-right quarter
 
 Utilization is the routed standard-cell area (scan flip-flops, clock tree,
-repair and hold buffers and taps, without fill or decap) over the L less the
-macros and their halos. The outline is set from the first routed netlist at
+repair and hold buffers and taps, without fill or decap) over the free rows.
+The rows cover the L less the macros, their halos and the 1.08 um core
+margin along every edge, in which no cell can stand. Counted over the L less
+the macros and halos alone, the same cells would read about 1.4 points
+lower. The outline is set from the first routed netlist at
 RTL freeze and does not grow after that.
 
 The first routed netlist (runs r03 and r05) held 6,390 um\ :sup:`2` of
@@ -278,6 +281,69 @@ the outline that was fixed from it.
 The channels then measure 16.9 um with 12.9 um rows, below the 14 um that the
 stock tap step needs, so the tap script adds taps to every short row.
 
+The outline above is the record of release 1.0. The re-ordering of the scan
+chains by clock leaf (run r08) removed 2,048 instances, and the routed cells
+and taps then filled 50.3% of the 12,416 um\ :sup:`2` of free rows. Release
+1.1 takes the smallest L that brings the routed utilization back to between
+51.5% and 52.5%. The height H is kept a multiple of 0.54 um, so that both
+arms hold whole rows, and the width 1.6 H is then a multiple of 0.108 um, so
+that both arms hold whole sites. The free row area of each candidate was
+read from its floorplan after the banks and taps were placed, and the
+utilization is predicted from the 6,163 um\ :sup:`2` of routed cells of
+run r08 and the taps of the candidate. The following table gives the
+candidates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - H (um)
+     - Bounding rectangle (um)
+     - L area (um\ :sup:`2`)
+     - Free rows (um\ :sup:`2`)
+     - Taps (um\ :sup:`2`)
+     - Predicted utilization
+   * - 128.52
+     - 205.632 x 128.52
+     - 19,821
+     - 12,416
+     - 78
+     - 50.3% (release 1.0, run r08)
+   * - 127.44
+     - 203.904 x 127.44
+     - 19,489
+     - 12,070
+     - 74
+     - 51.7%
+   * - 126.90
+     - 203.04 x 126.9
+     - 19,324
+     - 11,909
+     - 74
+     - 52.4%
+   * - 126.36
+     - 202.176 x 126.36
+     - 19,160
+     - 11,768
+     - 73
+     - 53.0%
+
+The outline of release 1.1 is 203.04 x 126.9 um, the smallest candidate
+inside the band. Its bounding rectangle is 25,766 um\ :sup:`2`, and the
+notch is 101.52 x 63.45 um with the inner corner at (101.52, 63.45). One step
+of H moves the utilization by about 0.7 points, so two candidates lie in the
+band. The chosen one has 0.1 point of headroom, about 12 um\ :sup:`2` of
+cells, and a routed result above 52.5% falls back to H = 127.44 um.
+
+The banks keep their size, orientation and order. An arm's core is
+101.52 - 2 x 1.08 = 99.36 um wide, and the four banks take 66.88 um of it,
+which leaves two channels of 16.24 um with 12.24 um rows (1.0: 16.89 um and
+12.89 um). The inner strip between the banks' halos and the inner core edge
+is 18.4 um in the upper arm and 17.3 um in the right arm (1.0: 19.2 and
+18.1 um). The read bus of the farthest bank (bank 0 in the upper arm, bank 7
+in the right arm) runs 104 um from rd_out[0] to the inner corner and 122 um
+from rd_out[63], which stands 18.2 um further along the pin edge, against 106
+and 124 um in release 1.0.
+
 8.2 Banks and logic
 -------------------
 
@@ -311,6 +377,38 @@ and scan pins lie on the bottom edge of the lower-left quadrant. Results and
 the ring are on the left edge, facing mode decision. The notch holds no row,
 cell, pin, strap or wire. A polygon die is used if the router and sign-off
 take it, and otherwise the notch is blocked on every layer.
+
+The following table gives the pin spans of release 1.1, measured along each
+edge. Pins stand on the outline edge, the notch edges included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+   * - notch, horizontal edge
+     - M5
+     - 43
+     - 1.5 to 17.7 um right of the inner corner, 0.384 um apart
+   * - notch, vertical edge
+     - M4
+     - 43
+     - 1.5 to 17.7 um above the inner corner, 0.384 um apart
+   * - bottom
+     - M5
+     - 183
+     - x = 2 to 94 um, and clk at 4 um left of the inner corner
+   * - left
+     - M4
+     - 102
+     - y = 2 to 81 um, below the halo of the upper banks at 81.8 um
+
+The bottom span ends 8 um short of the inner corner, and the left span 46 um
+below the top edge, both from the outline. At two tracks a pin, the bottom
+and left pins take a fifth of their spans or less, and the notch pins a
+quarter of theirs.
 
 9. Power grid
 =============

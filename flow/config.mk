@@ -38,11 +38,11 @@ export CORNER              ?= WC
 # ----------------------------------------------------------------------------
 # The outline is an L: a DIE_WIDTH x DIE_HEIGHT rectangle less its upper-right
 # quarter. DIE_HEIGHT is kept a multiple of 0.54 um and DIE_WIDTH a multiple
-# of 0.108 um, so both arms hold whole rows and sites. The size was set from
-# the first routed netlist (runs r03 and r05) to put the routed cell area near
-# 52% of the free rows, and is fixed from the RTL freeze on.
-export DIE_WIDTH           ?= 205.632
-export DIE_HEIGHT          ?= 128.52
+# of 0.108 um, so both arms hold whole rows and sites. Release 1.1 takes the
+# smallest such L whose routed cells and taps fill 51.5% to 52.5% of the free
+# rows (205.632 x 128.52 um in release 1.0).
+export DIE_WIDTH           ?= 203.04
+export DIE_HEIGHT          ?= 126.9
 export CORE_MARGIN          = 1.08
 
 L_OUTLINE = $(shell awk -v w=$(DIE_WIDTH) -v h=$(DIE_HEIGHT) -v m=$(1) 'BEGIN { \
