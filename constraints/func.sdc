@@ -138,3 +138,18 @@ set_false_path -hold -from $core_answers -to [get_clocks ring_clk]
 set status_snapshot [get_cells u_ring.u_copy.snapshot*]
 set_max_delay 1000 -ignore_clock_latency -from $status_snapshot -to [get_clocks ring_clk]
 set_false_path -hold -from $status_snapshot -to [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Scan enable in the layout flow
+# ----------------------------------------------------------------------------
+# scan_en changes only in shift, whose clock has ten times the clk period, so
+# the flow gives its clk paths ten cycles for setup and keeps hold at the
+# launch edge. Timed at 1 ns, the tree to the 8,135 SE pins was rebuilt from
+# fast cells for setup and then padded again for hold (run r11). Both
+# multipliers count clk cycles: scan_en is also timed from ring_clk, whose
+# cycles would move the hold check ten times as far. Sign-off times scan_en
+# in the shift mode, where this block is not read.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold  -end 9  -from [get_ports scan_en] -to [get_clocks clk]
+}
