@@ -114,3 +114,39 @@ fill) with its share of the free row area.
      - 25 (17 after repair)
      - 0 (deck passes)
      - 6,163 (50.3 with taps)
+   * - r10
+     - ed2990d
+     - GDS, layout and timing groups
+     - +43.6
+     - 0
+     - +10.0 (FF)
+     - 9 (17 after repair)
+     - 0
+     - 6,178 (52.5 with taps)
+   * - t3
+     - none (trial, section 6 of r10)
+     - global route
+     - +18.9 (router)
+     - 0
+     - not run
+     - 5 (1 after repair)
+     - not run
+     - 51.6 with taps
+   * - t4
+     - none (trial, section 6 of r10)
+     - GDS, hand-off read-back
+     - +31.6 (router)
+     - 0
+     - -8.2 (shift, SS, scan_en)
+     - 3 (3 after repair)
+     - 0
+     - 52.2 with taps
+   * - r11
+     - a7d20aa
+     - GDS, sign-off
+     - +38.0
+     - 0
+     - +8.2 (FF)
+     - 2 (7 after repair)
+     - 0
+     - 6,140 (52.2 with taps)
