@@ -22,8 +22,8 @@ layout of the last full sign-off run, and ends with ``make handoff-check``
    * - source of every file below
      - the layout of the last full sign-off run
    * - sign-off runs of that layout
-     - r08 (``runs/r08_hold_and_overflow.rst``) and the release run r09
-       (``runs/r09_release.rst``)
+     - r11 (``runs/r10_outline.rst``) and the release run r12
+       (``runs/r12_release.rst``)
 
 The following table lists the files. Files marked as copied are the routed
 layout's own. The others are written by ``make handoff`` from that layout.
@@ -207,12 +207,12 @@ The following table gives the pins by edge, as the abstract places them.
      - M4
      - 102
      - res_*, ring_clk, ring_rst_n, ring_in_*, ring_out_*
-   * - notch, horizontal edge (y = 64.26 um)
+   * - notch, horizontal edge (y = 63.45 um)
      - M5
      - 43
      - ref_adv, ref_adv_region, ref_adv_new_ctu, ref_wr_addr, part of
        ref_wr_data
-   * - notch, vertical edge (x = 102.816 um)
+   * - notch, vertical edge (x = 101.52 um)
      - M4
      - 43
      - ref_wr_valid, ref_wr_ready, the rest of ref_wr_data
@@ -221,10 +221,13 @@ The following table gives the pins by edge, as the abstract places them.
      - 2
      - VDD and VSS, 19 straps each (section 7)
 
-The notch pins stand 0.1 um back from the notch edges, because the router
-applies end-of-line spacing against the notch. The parent's wire must reach
-them across that strip, under the obstruction of the pin's own layer. No
-parent router has been tried on them. The top and right edges hold no pin.
+Every signal pin stands on its edge, the notch pins included. The notch pins
+start 1.536 um from the inner corner and stand 0.384 um apart along each
+notch edge, so they span 1.5 to 17.7 um from the corner. The bottom pins lie
+between x = 2 and 94 um, clk at x = 97.5 um, and the left pins between
+y = 2 and 81 um. The top and right edges hold no pin. The abstract opens each
+pin to its edge on the pin's layer (section 7.1), and ``make handoff-check``
+routes a small parent to every signal pin (section 7.4).
 
 5. Constraints
 ==============
@@ -312,17 +315,24 @@ section 1).
 
 LEF 5.8 has no polygonal SIZE, and the kit's technology LEF defines no
 OVERLAP layer. The abstract therefore gives SIZE as the bounding rectangle,
-205.632 x 128.52 um, and the L by its obstructions. Every layer from the
+203.04 x 126.9 um, and the L by its obstructions. Every layer from the
 wells and implants to M9 is closed over two rectangles, the lower arm
-(0 to 205.632 by 0 to 64.26 um) and the upper arm (0 to 102.816 by 64.26 to
-128.52 um). The notch (102.816 to 205.632 by 64.26 to 128.52 um) holds no
+(0 to 203.04 by 0 to 63.45 um) and the upper arm (0 to 101.52 by 63.45 to
+126.9 um). The notch (101.52 to 203.04 by 63.45 to 126.9 um) holds no
 obstruction, pin, wire or strap on any layer. Pad is open over the whole
 block, which draws nothing on V9 or Pad.
 
+On M4 and M5 each signal pin is open to its edge. The obstruction of the
+pin's layer stands 0.072 um back beside the pin and behind its inner end,
+the spacing that the router keeps from a wide neighbour, so that a parent
+wire can run onto the pin along its track. Block metal of another net that
+lies inside such an opening is given as an obstruction of its own.
+
 A parent tool thus sees a rectangular macro whose upper-right quarter is free
-on every layer, routes nothing over the L on M1 to M9, and may use Pad over
-the whole block. Where the parent's floorplan needs the notch for its own
-cells, it must allow the macro's bounding rectangle to overlap them.
+on every layer, routes nothing over the L on M1 to M9 but onto the pins, and
+may use Pad over the whole block. Where the parent's floorplan needs the
+notch for its own cells, it must allow the macro's bounding rectangle to
+overlap them.
 
 7.2 Layers over the block
 -------------------------
@@ -340,15 +350,17 @@ following table gives them.
      - Over the upper arm
      - Over the lower arm only
    * - VSS
-     - 2.28 + 10.8 k
-     - 10 straps, y 1.071 to 127.449 um
-     - 9 straps, y 1.071 to 63.26 um
+     - 5.14 + 10.8 k
+     - 9 straps, y 1.071 to 125.829 um
+     - 10 straps, y 1.071 to 62.45 um
    * - VDD
-     - 7.68 + 10.8 k
-     - 9 straps, y 1.071 to 127.449 um
-     - 10 straps, y 1.071 to 63.26 um
+     - 10.54 + 10.8 k
+     - 9 straps, y 1.071 to 125.829 um
+     - 9 straps, y 1.071 to 62.45 um
 
-M8 holds 31 horizontal pieces of 12.4 um, each joining two M9 straps of its
+The offsets put each inner core edge of the L in the middle of a gap between
+two straps (Citrine-IBC specification, section 9). M8 holds 35 horizontal
+pieces of 12.4 um, each joining two M9 straps of its
 net, and a landing pad of a via stack under each M9 strap at every rail. The
 3.8 um between M9 straps hold no metal of the block, but the abstract closes
 them, so a parent that routes there must take the block's shapes from the
@@ -359,9 +371,9 @@ GDS and check them itself.
 
 The supply pins are the M9 straps, and the parent must land each rail on every
 strap. The static drop of the block was analyzed with the supply fed over
-every strap pin (``runs/r06_power_grid.rst``), at 63.94 mW with each bank at
-its Liberty power and 3 mW (run r08). The requirements allow 3% of drop per rail for the
-chip as a whole. The following table gives the share that the block uses and
+every strap pin (``runs/r06_power_grid.rst``), at 63.69 mW with each bank at
+its Liberty power and 3 mW (run r11). The requirements allow 3% of drop per
+rail for the chip as a whole. The following table gives the share that the block uses and
 what is left for the parent's own drop down to the straps.
 
 .. list-table::
@@ -371,14 +383,53 @@ what is left for the parent's own drop down to the straps.
      - Block (at the straps to the worst cell)
      - Left for the parent
    * - VDD
-     - 1.44% (10.1 mV)
-     - 1.56% (10.9 mV)
+     - 2.09% (14.6 mV)
+     - 0.91% (6.4 mV)
    * - VSS
-     - 1.47% (10.3 mV)
-     - 1.53% (10.7 mV)
+     - 1.51% (10.6 mV)
+     - 1.49% (10.4 mV)
+
+The share left to the parent on VDD is smaller than in release 1.0 (1.56%),
+because the worst VDD point of run r11, a clock leaf buffer, lies near the
+middle between two VDD straps (``runs/r10_outline.rst``, section 5).
 
 A trial feed through bumps 50 um apart on each rail gave 15 to 18% of drop
 on VDD on earlier grids (run r06, section 5), so every strap must be fed.
+
+7.4 Parent routing test
+-----------------------
+
+``make handoff-check`` places the hand-off LEF as a fixed macro in a small
+parent design (``scripts/parent_route.tcl``). The block stands 8.64 um in
+from the parent's lower-left corner, and the notch holds rows of the parent.
+Each of the 371 signal pins gets one net: a bottom or left pin goes to a
+parent pin on the die edge straight beyond it, on the same layer and track,
+and a notch pin goes to a buffer placed in the notch. The router routes the
+parent, and the test fails on an unrouted net, a router marker, or a parent
+wire inside an obstruction of the block. The following table gives the
+results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Nets routed
+     - Router markers
+     - Nets through block obstructions
+     - Result
+   * - release 1.1 (``build/handoff/citrine_ibc.lef``)
+     - 371 of 371
+     - 0
+     - 0
+     - pass
+   * - release 1.0 (kept as ``tests/cases/parent_abstract_v10.lef``)
+     - 371 of 371
+     - 215, at the 43 M5 notch pins
+     - 371
+     - fail, as required
+
+The test approaches each pin straight along its track. Parent wires that run
+beside a pin, and the supply layers, are not tried.
 
 8. Cell list and audit
 ======================

@@ -2,7 +2,89 @@
 Citrine-IBC release notes
 ==============================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 is the same RTL (commit 9cf9b59) on a smaller L, 203.04 x
+126.9 um, derived so that the routed cells and taps fill 51.5% to 52.5% of
+the free rows, with the notch pins on the notch edges and an abstract that a
+parent router can reach. Its layout is the one that run r11 signed off, and
+the release run r12 applied the release bars to it with the locked limits and
+testbench compared (``runs/r10_outline.rst``, ``runs/r12_release.rst``). The
+release is tagged ``v1.1``, and the README names its commit. The contents and
+the hand-off set are those of release 1.0 (sections 2.1 and 2.2), with the
+additions below.
+
+1.1 Changes from release 1.0
+----------------------------
+
+- The outline shrinks from 205.632 x 128.52 um to 203.04 x 126.9 um, and its
+  bounding rectangle from 26,428 to 25,766 um2. The derivation is in the
+  Citrine-IBC specification, section 8.1, after the record of release 1.0.
+- The floorplan check holds the routed utilization to 51.5% to 52.5%, and
+  every pin, the notch pins included, to its edge.
+- The notch pins stand on the notch edges. The floorplan's notch obstruction
+  is cut back by the router's spacing beside each of them.
+- The M8 and M9 strap offsets are derived from the outline, so that each
+  inner core edge of the L lies in the middle of a gap between straps.
+- The layout flow times scan_en at the shift period. Hold repair cells fell
+  from 959 to 747.
+- The abstract opens each signal pin to its edge on the pin's layer, and
+  ``make handoff-check`` routes a small parent design to every signal pin. The
+  abstract of release 1.0 fails that test.
+- The locked set now holds the testbench beside the limits.
+
+1.2 Figures
+-----------
+
+The following table gives the main figures of run r11 against those of
+release 1.0. The README, section 1, holds the full table of targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r08)
+     - Release 1.1 (r11)
+   * - bounding rectangle
+     - 26,428 um2
+     - 25,766 um2
+   * - utilization of the free rows
+     - 50.3% of 12,416 um2
+     - 52.2% of 11,909 um2
+   * - setup slack at SS, functional mode
+     - +31.0 ps
+     - +38.0 ps
+   * - hold slack, worst mode and corner (FF)
+     - +9.6 ps
+     - +8.2 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.44% and 1.47%
+     - 2.09% and 1.51%
+   * - power of the workload at TT (estimate)
+     - 63.94 mW
+     - 63.69 mW
+   * - standard-cell instances, SLVT share
+     - 41,478, 5.82%
+     - 40,951, 5.37%
+   * - hold repair cells
+     - 959
+     - 747
+   * - 8x8 candidates per 1,000 cycles (LANES = 4)
+     - 978
+     - 978
+
+1.3 Known limits
+----------------
+
+The limits of release 1.0 (section 2.5) still apply, except that the
+overflow beside the crossbar is now 7 tracks after repair and the notch pins
+no longer stand back from their edges. In addition, the drop on VDD rose to
+2.09%, which leaves 0.91% of the 3% to the parent (Citrine-IBC integration
+notes, section 7.3), and the parent routing test approaches each pin only
+straight along its track.
+
+2. Release 1.0
 ==============
 
 Release 1.0 is the first hand-off of Citrine-IBC, the intra block copy search
@@ -14,8 +96,8 @@ layout and gave ``SIGNOFF PASS`` with 30 checks passed, the locked limits,
 the known faults and the record among them (``runs/r09_release.rst``). The
 release is tagged ``v1.0``, and the README names its commit.
 
-2. Contents
-===========
+2.1 Contents
+------------
 
 The following table gives what the release holds.
 
@@ -43,8 +125,8 @@ The following table gives what the release holds.
    * - run table and run records
      - ``runs/``
 
-3. Hand-off set
-===============
+2.2 Hand-off set
+----------------
 
 ``make handoff`` writes the hand-off set from the routed layout into
 ``build/handoff`` and checks it (``make handoff-check``). The following table
@@ -75,8 +157,8 @@ full.
    * - ``citrine_ibc_readback.txt``
      - worst slacks of the hand-off set timed alone, against the source
 
-4. Figures
-==========
+2.3 Figures
+-----------
 
 The following table gives the main figures of run r08, which the release run
 repeated. The README, section 1, holds the full table of targets.
@@ -101,8 +183,8 @@ repeated. The README, section 1, holds the full table of targets.
    * - 8x8 candidates per 1,000 cycles (LANES = 4)
      - 978
 
-5. Changes since the first sign-off
-===================================
+2.4 Changes since the first sign-off
+------------------------------------
 
 The first full sign-off was run r07. Release 1.0 differs from it as follows.
 
@@ -119,8 +201,8 @@ The first full sign-off was run r07. Release 1.0 differs from it as follows.
   protocol models (``runs/faults.rst``).
 - The locked limits carry the outline as a goal (26,428 um2 at most).
 
-6. Known limits
-===============
+2.5 Known limits
+----------------
 
 The following items stay open or qualify the figures. The README, section 3,
 gives each with its reason.

@@ -405,8 +405,12 @@ edge. Pins stand on the outline edge, the notch edges included.
      - 102
      - y = 2 to 81 um, below the halo of the upper banks at 81.8 um
 
-The bottom span ends 8 um short of the inner corner, and the left span 46 um
-below the top edge, both from the outline. At two tracks a pin, the bottom
+The floorplan closes the notch with an obstruction on every layer, and the
+router keeps 0.072 um, the spacing of a wide neighbour, from it. On M4 and M5
+that obstruction is cut back by this spacing beside and beyond each notch
+pin, so that the notch pins stand on the notch edges (release 1.0 kept them
+0.1 um back). The bottom span ends 8 um short of the inner corner, and the
+left span 46 um below the top edge, both from the outline. At two tracks a pin, the bottom
 and left pins take a fifth of their spans or less, and the notch pins a
 quarter of theirs.
 
