@@ -76,8 +76,12 @@ place: $(FLOW_RESULTS)/3_place.def
 # ----------------------------------------------------------------------------
 # Layout from placement to GDS
 # ----------------------------------------------------------------------------
+# The flow copies the netlist with its own date, which would make every stage
+# older than it, so the copies are named as old and the placed stages kept.
+FLOW_KEEP_SYNTH = -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/3_place.def
-	$(FLOW_MAKE) finish
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) finish
 
 layout: $(FLOW_RESULTS)/6_final.def
 
