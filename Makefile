@@ -189,8 +189,9 @@ handoff: $(FLOW_RESULTS)/6_final.def $(VIEWS_DONE)
 	ls $(HANDOFF)
 
 # The hand-off side loads the netlist, SPEF, plain constraints and Liberty
-# alone, one corner a session, and must give the worst setup and hold of the
-# project's constraints on the same database within 1 ps, with every
+# alone, one corner a session. Without common-path credit it must give the
+# worst setup and hold of the project's constraints on the same database
+# within 1 ps, and with the credit never a better figure, with every
 # endpoint constrained. The bad inputs in tests/cases must each fail.
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 

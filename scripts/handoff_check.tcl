@@ -51,13 +51,23 @@ proc figures { mode } {
   }
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+  # Without common-path credit
+  # A plain port delay names no register, so the timer can give no credit
+  # between its reference register and the register at the other end. With
+  # the credit off on both sides the two sets of constraints must agree.
+  set ::sta_crpr_enabled 0
+  set setup_plain [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_plain  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set ::sta_crpr_enabled 1
+
   set gap_lines [lsort [lmap line [split [string trim $gaps] \n] { string trim $line }]]
-  return [list $setup $hold $unconstrained $gap_lines]
+  return [list $setup $hold $unconstrained $gap_lines $setup_plain $hold_plain]
 }
 
-proc record { path mode setup hold unconstrained gap_lines } {
+proc record { path mode setup hold unconstrained gap_lines setup_plain hold_plain } {
   set channel [open $path w]
-  puts $channel [list $mode $setup $hold $unconstrained $gap_lines]
+  puts $channel [list $mode $setup $hold $unconstrained $gap_lines $setup_plain $hold_plain]
   close $channel
 }
 
@@ -70,10 +80,13 @@ if { $role eq "source" } {
   read_spef [need CHECK_SPEF]
   set ::clock_tree_built 1
   read_sdc [need CHECK_SDC]
-  lassign [figures $mode] setup hold unconstrained gap_lines
-  record [file join $dir source_${mode}_$corner.txt] $mode $setup $hold $unconstrained $gap_lines
+  lassign [figures $mode] setup hold unconstrained gap_lines setup_plain hold_plain
+  record [file join $dir source_${mode}_$corner.txt] $mode $setup $hold $unconstrained $gap_lines \
+    $setup_plain $hold_plain
   puts [format "source    %-5s %-2s  setup %9.3f ps  hold %9.3f ps  unconstrained %d" \
     $mode $corner $setup $hold [llength $unconstrained]]
+  puts [format "source    %-5s %-2s  setup %9.3f ps  hold %9.3f ps  without common-path credit" \
+    $mode $corner $setup_plain $hold_plain]
   exit 0
 }
 
@@ -88,24 +101,40 @@ foreach mode [need CHECK_MODES] {
   link_design
   read_spef [need CHECK_SPEF]
   read_sdc [file join [need CHECK_SDC_DIR] citrine_ibc_${mode}_$corner.sdc]
-  lassign [figures $mode] setup hold unconstrained gap_lines
+  lassign [figures $mode] setup hold unconstrained gap_lines setup_plain hold_plain
 
   set source_file [file join $dir source_${mode}_$corner.txt]
   if { ![file isfile $source_file] } {
     fail "$source_file is missing; run the source side first"
   }
   set channel [open $source_file r]
-  lassign [read $channel] -> source_setup source_hold source_unconstrained source_gaps
+  lassign [read $channel] -> source_setup source_hold source_unconstrained source_gaps \
+    source_setup_plain source_hold_plain
   close $channel
 
   puts [format "hand-off  %-5s %-2s  setup %9.3f ps  hold %9.3f ps  unconstrained %d" \
     $mode $corner $setup $hold [llength $unconstrained]]
-  if { abs($setup - $source_setup) > 1.0 } {
-    puts stderr "$mode $corner: setup $setup ps against $source_setup ps from the source constraints"
+  puts [format "hand-off  %-5s %-2s  setup %9.3f ps  hold %9.3f ps  without common-path credit" \
+    $mode $corner $setup_plain $hold_plain]
+  if { $source_setup_plain eq "" || $source_hold_plain eq "" } {
+    fail "$source_file has no figures without common-path credit; run the source side again"
+  }
+  if { abs($setup_plain - $source_setup_plain) > 1.0 } {
+    puts stderr "$mode $corner: setup $setup_plain ps against $source_setup_plain ps from the source constraints, both without common-path credit"
     incr faults
   }
-  if { abs($hold - $source_hold) > 1.0 } {
-    puts stderr "$mode $corner: hold $hold ps against $source_hold ps from the source constraints"
+  if { abs($hold_plain - $source_hold_plain) > 1.0 } {
+    puts stderr "$mode $corner: hold $hold_plain ps against $source_hold_plain ps from the source constraints, both without common-path credit"
+    incr faults
+  }
+
+  # With the credit, the plain files may only read worse
+  if { $setup > $source_setup + 1.0 } {
+    puts stderr "$mode $corner: setup $setup ps is better than $source_setup ps from the source constraints"
+    incr faults
+  }
+  if { $hold > $source_hold + 1.0 } {
+    puts stderr "$mode $corner: hold $hold ps is better than $source_hold ps from the source constraints"
     incr faults
   }
   if { [llength $unconstrained] } {
