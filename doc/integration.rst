@@ -245,12 +245,12 @@ and ``make handoff`` checks that they source no file and call no procedure or
 variable.
 
 A timer that reads the plain files gives no common-path credit between the
-register that launches an output and the reference register, which it gives
-when the delay names that register. Output paths therefore read worse than
-with the project's constraints, by up to 15 ps in setup and 19 ps in hold on
-the layout of run r07.
-The worst paths of the block do not end at outputs, so its worst slack is the
-same (section 6).
+reference register and the register at the other end of a port path, which
+it gives when the delay names that register. Port paths therefore read worse
+than with the project's constraints. On the layout of run r11 this sets the
+worst functional setup at TT (res_valid, 148.0 ps against 157.1 ps) and at
+FF (209.5 ps against 215.3 ps). The worst setup at SS and the worst hold at
+every corner are the same on both sides (section 6).
 
 The timing views are written one corner a session from the plain functional
 constraints of that corner, without their driving cells, which would
@@ -262,14 +262,18 @@ otherwise be counted into every arc from an input.
 ``make handoff-check`` times the hand-off set alone (netlist, SPEF, plain
 constraints and Liberty views, one corner a session) and compares it with the
 project's constraints read with the tree built on the same database and
-corner. Every figure must agree within 1 ps, every endpoint must be
-constrained, and ``check_setup`` must report the same gaps on both sides. The
-only gaps are the two reset ports, which have no input delay, and the first
-stages of their synchronizers, which have a maximum delay and no hold check.
-The check also holds the abstract to the DEF and to the pin shapes and labels
-of the GDS (section 7), and each of its bad
-inputs in ``tests/cases`` must fail. The following table gives the worst
-slack, which was the same on both sides.
+corner. With common-path credit turned off on both sides, where a plain port
+delay and one that names its reference register are the same constraint,
+every figure must agree within 1 ps. With the credit on, the hand-off side
+may only read worse. Every endpoint must be constrained, and ``check_setup``
+must report the same gaps on both sides. The only gaps are the two reset
+ports, which have no input delay, and the first stages of their
+synchronizers, which have a maximum delay and no hold check. The check also
+holds the abstract to the DEF and to the pin shapes and labels of the GDS,
+routes the parent of section 7.4, and each of its bad inputs in
+``tests/cases`` must fail. The following table gives the worst slack with
+the credit, on the hand-off side and, where it differs, on the source side
+(``build/handoff/citrine_ibc_readback.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -280,32 +284,32 @@ slack, which was the same on both sides.
      - Hold (ps)
    * - func
      - SS
-     - +21.6
-     - +28.0
+     - +31.0
+     - +24.3
    * - func
      - TT
-     - +158.1
-     - +17.2
+     - +148.0 (source +157.1)
+     - +14.0
    * - func
      - FF
-     - +216.2
-     - +9.9
+     - +209.5 (source +215.3)
+     - +6.5
    * - shift
      - SS
-     - +803.7
-     - +28.0
+     - +654.1
+     - +24.3
    * - shift
      - TT
-     - +870.2
-     - +17.2
+     - +884.0
+     - +14.0
    * - shift
      - FF
-     - +907.0
-     - +9.9
+     - +916.0
+     - +6.5
 
 These are the router's own figures on its extraction. Sign-off extracts
-afresh and gave +31.0 ps of setup at SS and +9.6 ps of hold at FF (README,
-section 1).
+afresh and gave +38.0 ps of setup at SS and +8.2 ps of hold at FF on the
+same layout (README, section 1).
 
 7. Abstract, routing and power
 ==============================
@@ -455,7 +459,7 @@ gives its rules and the cell types each removes, from ``restricted_views.txt``.
      - 33
 
 Of 606 cell types, 150 are removed. The audit of the routed netlist found no
-banned instance. The following table gives its counts of the 41,478
+banned instance. The following table gives its counts of the 40,951
 standard-cell instances, without the eight banks.
 
 .. list-table::
@@ -465,14 +469,14 @@ standard-cell instances, without the eight banks.
      - Instances
      - Share
    * - LVT
-     - 13,285
-     - 32.03%
+     - 12,649
+     - 30.89%
    * - RVT
-     - 25,777
-     - 62.15%
+     - 26,101
+     - 63.74%
    * - SLVT
-     - 2,416
-     - 5.82% (limit 35%)
+     - 2,201
+     - 5.37% (limit 35%)
 
 9. Scan
 =======
@@ -502,19 +506,19 @@ from scan_in to scan_out.
      - clk
      - scan_in[0], scan_out[0]
      - 1,138
-     - 1,144
+     - 1,148
      - as shifted in
    * - 1
      - clk
      - scan_in[1], scan_out[1]
      - 1,139
-     - 1,141
+     - 1,195
      - inverted
    * - 2
      - clk
      - scan_in[2], scan_out[2]
      - 1,139
-     - 1,145
+     - 1,147
      - inverted
    * - 3
      - clk
@@ -526,19 +530,19 @@ from scan_in to scan_out.
      - clk
      - scan_in[4], scan_out[4]
      - 1,139
-     - 1,143
+     - 1,151
      - inverted
    * - 5
      - clk
      - scan_in[5], scan_out[5]
      - 1,139
-     - 1,147
+     - 1,139
      - inverted
    * - 6
      - clk
      - scan_in[6], scan_out[6]
      - 1,139
-     - 1,181
+     - 1,141
      - inverted
    * - 7
      - ring_clk
@@ -613,12 +617,15 @@ The following figures are estimates or rest on partial checks.
 - The SRAM has a typical view only. The banks' timing carries twice the
   derate of the logic, and their power, and so the drop of section 7.3, are
   estimates.
-- The power of 63.94 mW comes from the activity of a zero-delay workload
+- The power of 63.69 mW comes from the activity of a zero-delay workload
   simulation, which has no glitches, so it is an estimate.
-- The DRC deck of the sign-off command ran on 55 of the die's 273 windows,
-  and three more runs with other seeds drew other windows. Windows that no
-  run drew are unchecked.
+- The DRC deck of the sign-off command ran on 55 of the die's 273 windows.
+  On the release 1.0 layout three more runs with other seeds drew other
+  windows, and on the release 1.1 layout only the sign-off run's own draw was
+  made. Windows that no run drew are unchecked.
 - The read-back check compares the router's own timing on both sides.
   OpenSTA read the hand-off netlist, SPEF and functional file at SS of the
-  r08 layout once, by hand and not in the check, and gave +21.7 ps of setup
-  and +28.0 ps of hold, within 0.1 ps of the router.
+  r11 layout once, by hand and not in the check, and gave +31.05 ps of setup
+  and +24.34 ps of hold, within 0.05 ps of the router (r08: +21.7 ps and
+  +28.0 ps, within 0.1 ps). The other corners and the shift files were not
+  read by OpenSTA.
