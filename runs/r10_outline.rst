@@ -27,6 +27,15 @@ gave the following.
 The r10 figure is 52.4995% before rounding, on the edge of the band, and the
 cause was hold repair (section 2).
 
+The floorplan check with its band narrowed to 51.5% to 52.5% fails on the
+routed layout of release 1.0 (r08), judged against the 1.0 outline, on
+utilization and on the notch pins that stood back from their edges.
+
+.. code-block:: text
+
+   FAIL utilization          50.3% of 12416.2 um2 free area, band 51.5 to 52.5
+   FAIL pin_sides            371 pins, 86 misplaced, first ref_adv not on the notch edge
+
 2. Hold repair on scan_en
 =========================
 

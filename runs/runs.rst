@@ -150,3 +150,12 @@ fill) with its share of the free row area.
      - 2 (7 after repair)
      - 0
      - 6,140 (52.2 with taps)
+   * - r12
+     - 288bb16
+     - GDS, release sign-off
+     - +38.0
+     - 0
+     - +8.2 (FF, ref_wr_addr[6])
+     - 2 (7 after repair)
+     - 0 (deck passes)
+     - 6,140 (52.2 with taps)
