@@ -178,6 +178,15 @@ Uncertainty is 30 ps for setup and 8 ps for hold in both modes, with 5% OCV.
 Timing the scan enable in shift mode also checks the change between shift and
 capture.
 
+The layout flow reads one set of constraints, the functional one with
+scan_en left free, so that the scan enable tree is built and repaired for
+hold. There its paths into clk registers have ten cycles for setup, the
+shift period, and their hold check stays at the launch edge. The multicycle
+is safe because scan_en is held at 0 in the functional mode and is timed in
+the shift mode at its own period, where sign-off reads no such exception,
+and the scan shift simulation of the routed netlist shifts every chain with
+it (run r11).
+
 Every register is a scan flop on one of eight chains, seven of equal length
 on clk and one on ring_clk. The chains are stitched by position after the
 first placement and ordered again by clock leaf once the tree is built, so
