@@ -99,3 +99,18 @@ listed in the README, section 3.
   section 3).
 - The static drop on VDD is 2.09%, higher than in release 1.0
   (``runs/r10_outline.rst``, section 5).
+
+5. Repeat from a clean checkout of the release
+==============================================
+
+``make signoff THREADS=8`` and then ``make handoff THREADS=8`` ran in a fresh
+clone of the release commit 9832a15 (tag ``v1.1``) with an empty build
+folder, beside a continuous-integration run, in 45 minutes. The routed DEF
+came out equal to that of r11, byte for byte, and so did the abstract and
+the read-back figures of the hand-off set. The sign-off command gave
+``SIGNOFF PASS citrine_ibc: 29 passed``, with lock not applicable because
+the clone has no lock folder beside it, and the record check found all 18
+figures equal to ``runs/signoff.csv`` (``PASS record 18 of 18``). All eight
+steps of the target passed, and so did ``make handoff`` with its checks
+(``handoff-check: both modes at every corner match, the parent routes to
+every pin, and every bad input failed``).
