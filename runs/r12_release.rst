@@ -105,7 +105,7 @@ listed in the README, section 3.
 
 ``make signoff THREADS=8`` and then ``make handoff THREADS=8`` ran in a fresh
 clone of the release commit 9832a15 (tag ``v1.1``) with an empty build
-folder, beside a continuous-integration run, in 45 minutes. The routed DEF
+folder, beside a continuous-integration run, in 41 minutes. The routed DEF
 came out equal to that of r11, byte for byte, and so did the abstract and
 the read-back figures of the hand-off set. The sign-off command gave
 ``SIGNOFF PASS citrine_ibc: 29 passed``, with lock not applicable because
