@@ -78,7 +78,14 @@ if {[info exists ::env(CITRINE_LANES)]} {
 read_rtl -top citrine_ibc -ignore_assertions {*}$lane_define {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize
+# Release 1.1 builds at the default effort. A speed grade (GRADE set, its
+# clk period in CLK_PERIOD_PS) builds at high effort, which also builds at
+# the default and keeps the better netlist.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    synthesize -effort high
+} else {
+    synthesize
+}
 
 # ----------------------------------------------------------------------------
 # Results
