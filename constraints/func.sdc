@@ -6,7 +6,25 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk      -period 1000  [get_ports clk]
+# The clk period of release 1.1 is 1,000 ps. A speed grade names its own in
+# CLK_PERIOD_PS (the fast grade: 833 ps, specification section 12), and the
+# port budgets and bounds below follow it as shares.
+# The flow sources this file inside a procedure, so the helpers below read
+# the environment rather than a global variable.
+proc clk_period_ps {} {
+  if {[info exists ::env(CLK_PERIOD_PS)]} {
+    return $::env(CLK_PERIOD_PS)
+  }
+  return 1000
+}
+# A share of the clk period in percent, in whole ps rounded up, so that a
+# budget is never below its share
+proc clk_share {percent} {
+  return [expr {([clk_period_ps] * $percent + 99) / 100}]
+}
+set clk_period [clk_period_ps]
+
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -50,22 +68,22 @@ set ring_edge [at_mean_arrival ring_clk]
 
 # reference write and strobe, from the neighbor across the notch
 set ref_inputs [get_ports {ref_wr_valid ref_wr_data[*] ref_wr_addr[*] ref_adv ref_adv_region[*] ref_adv_new_ctu}]
-set_input_delay  {*}$core_edge -max 350 $ref_inputs
+set_input_delay  {*}$core_edge -max [clk_share 35] $ref_inputs
 set_input_delay  {*}$core_edge -min 0   $ref_inputs
-set_output_delay {*}$core_edge -max 350 [get_ports ref_wr_ready]
+set_output_delay {*}$core_edge -max [clk_share 35] [get_ports ref_wr_ready]
 set_output_delay {*}$core_edge -min 0   [get_ports ref_wr_ready]
 
 # original load and command
 set load_inputs [get_ports {org_valid org_data[*] cmd_valid cmd_data[*]}]
-set_input_delay  {*}$core_edge -max 450 $load_inputs
+set_input_delay  {*}$core_edge -max [clk_share 45] $load_inputs
 set_input_delay  {*}$core_edge -min 0   $load_inputs
-set_output_delay {*}$core_edge -max 450 [get_ports {org_ready cmd_ready}]
+set_output_delay {*}$core_edge -max [clk_share 45] [get_ports {org_ready cmd_ready}]
 set_output_delay {*}$core_edge -min 0   [get_ports {org_ready cmd_ready}]
 
 # results, to mode decision across the core
-set_input_delay  {*}$core_edge -max 550 [get_ports res_ready]
+set_input_delay  {*}$core_edge -max [clk_share 55] [get_ports res_ready]
 set_input_delay  {*}$core_edge -min 0   [get_ports res_ready]
-set_output_delay {*}$core_edge -max 550 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_edge -max [clk_share 55] [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core_edge -min 0   [get_ports {res_valid res_data[*]}]
 
 # register ring
@@ -77,7 +95,7 @@ set_output_delay {*}$ring_edge -min 0    [get_ports {ring_out_valid ring_out_dat
 # scan ports, chains 0 to 6 on clk and chain 7 on ring_clk
 set core_scan_in  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core_edge -max 450 $core_scan_in
+set_input_delay  {*}$core_edge -max [clk_share 45] $core_scan_in
 set_input_delay  {*}$core_edge -min 0   $core_scan_in
 if {[info exists ::env(SCAN_EN_FREE)]} {
   set_input_delay {*}$ring_edge -max 450 -add_delay [get_ports scan_en]
@@ -86,12 +104,21 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
   # functional budgets; it matters only in shift, where it has 10 ns.
   set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
-set_output_delay {*}$core_edge -max 550 $core_scan_out
+set_output_delay {*}$core_edge -max [clk_share 55] $core_scan_out
 set_output_delay {*}$core_edge -min 0   $core_scan_out
-set_input_delay  {*}$ring_edge -max 450 [get_ports {scan_in[7]}]
-set_input_delay  {*}$ring_edge -min 0   [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_edge -max 550 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring_edge -min 0   [get_ports {scan_out[7]}]
+# Chain 7 keeps 450 and 550 ps in release 1.1. A speed grade's limits give
+# every functional budget as a share of its delay's clock, here ring_clk.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set ring_scan_in  4500
+  set ring_scan_out 5500
+} else {
+  set ring_scan_in  450
+  set ring_scan_out 550
+}
+set_input_delay  {*}$ring_edge -max $ring_scan_in  [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_edge -min 0              [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_edge -max $ring_scan_out [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_edge -min 0              [get_ports {scan_out[7]}]
 
 # ----------------------------------------------------------------------------
 # Resets
@@ -99,11 +126,11 @@ set_output_delay {*}$ring_edge -min 0   [get_ports {scan_out[7]}]
 # rst_n is asynchronous and only feeds the first stage of its synchronizer.
 # A bound of one functional clk period keeps that wire short, and hold has no
 # meaning for an unclocked input.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n likewise feeds only the first stage of the ring_clk synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ----------------------------------------------------------------------------
@@ -112,7 +139,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The transfer request toggle enters a two-stage synchronizer on clk. The bound
 # limits its skew against the bank that it qualifies.
 set request_toggle [get_cells u_ring.u_regs.xfer_req*]
-set_max_delay 1000 -ignore_clock_latency -from $request_toggle -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $request_toggle -to [get_clocks clk]
 set_false_path -hold -from $request_toggle -to [get_clocks clk]
 
 # The committed bank and its load and clear flags are held from the toggle
@@ -120,7 +147,7 @@ set_false_path -hold -from $request_toggle -to [get_clocks clk]
 # opens the copy gate, two clk cycles later. A bound of one functional clk
 # period keeps a full cycle of margin on that.
 set ring_bank [get_cells {u_ring.u_regs.xfer_cfg* u_ring.u_regs.xfer_load* u_ring.u_regs.xfer_clear*}]
-set_max_delay 1000 -ignore_clock_latency -from $ring_bank -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $ring_bank -to [get_clocks clk]
 set_false_path -hold -from $ring_bank -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------
@@ -129,14 +156,14 @@ set_false_path -hold -from $ring_bank -to [get_clocks clk]
 # The acknowledge toggle and the copy-valid level each enter a two-stage
 # synchronizer on ring_clk. The bound keeps their first stages close.
 set core_answers [get_cells {u_ring.u_copy.ack* u_ring.u_copy.cfg_valid*}]
-set_max_delay 1000 -ignore_clock_latency -from $core_answers -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from $core_answers -to [get_clocks ring_clk]
 set_false_path -hold -from $core_answers -to [get_clocks ring_clk]
 
 # The status snapshot is loaded with the acknowledge toggle and read by the
 # ring only after that toggle is synchronized, at least two ring_clk cycles
 # later. The bound is far inside that window.
 set status_snapshot [get_cells u_ring.u_copy.snapshot*]
-set_max_delay 1000 -ignore_clock_latency -from $status_snapshot -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from $status_snapshot -to [get_clocks ring_clk]
 set_false_path -hold -from $status_snapshot -to [get_clocks ring_clk]
 
 # ----------------------------------------------------------------------------
@@ -152,4 +179,19 @@ set_false_path -hold -from $status_snapshot -to [get_clocks ring_clk]
 if {[info exists ::env(SCAN_EN_FREE)]} {
   set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks clk]
   set_multicycle_path -hold  -end 9  -from [get_ports scan_en] -to [get_clocks clk]
+}
+
+# At a speed grade's clk period (CLK_PERIOD_PS) clk and ring_clk share no
+# edge within reach of the timer, so a setup check of scan_en launched by
+# one clock and caught by the other would take an arbitrary pair of edges
+# (-589 ps at 833 ps). In the flow those setup checks are cut, and each
+# clock's registers take their setup from their own clock: from clk with the
+# ten cycles above, from ring_clk within its own period. The hold checks
+# stay: the timer takes them at the common edge at time zero, as in shift,
+# where both clocks run at 10 ns and scan_en from ring_clk reaches the clk
+# registers (three clk-domain SE pins missed hold by up to 33 ps in shift
+# when they were cut as well).
+if {[info exists ::env(SCAN_EN_FREE)] && [info exists ::env(CLK_PERIOD_PS)]} {
+  set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -setup -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }

@@ -9,6 +9,14 @@
 create_clock -name clk      -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
+# The bounds below count one functional clk period: 1,000 ps in release 1.1,
+# CLK_PERIOD_PS in a speed grade (specification section 12).
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 1000
+}
+
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
@@ -63,11 +71,11 @@ set_input_delay  {*}$ring_edge -min 0    -add_delay [get_ports scan_en]
 # rst_n is asynchronous and only feeds the first stage of its synchronizer.
 # A bound of one functional clk period keeps that wire short, and hold has no
 # meaning for an unclocked input.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n likewise feeds only the first stage of the ring_clk synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ----------------------------------------------------------------------------
@@ -76,7 +84,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The transfer request toggle enters a two-stage synchronizer on clk. The bound
 # limits its skew against the bank that it qualifies.
 set request_toggle [get_cells u_ring.u_regs.xfer_req*]
-set_max_delay 1000 -ignore_clock_latency -from $request_toggle -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $request_toggle -to [get_clocks clk]
 set_false_path -hold -from $request_toggle -to [get_clocks clk]
 
 # The committed bank and its load and clear flags are held from the toggle
@@ -84,7 +92,7 @@ set_false_path -hold -from $request_toggle -to [get_clocks clk]
 # opens the copy gate, two clk cycles later. A bound of one functional clk
 # period keeps a full cycle of margin on that.
 set ring_bank [get_cells {u_ring.u_regs.xfer_cfg* u_ring.u_regs.xfer_load* u_ring.u_regs.xfer_clear*}]
-set_max_delay 1000 -ignore_clock_latency -from $ring_bank -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $ring_bank -to [get_clocks clk]
 set_false_path -hold -from $ring_bank -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------
@@ -93,12 +101,12 @@ set_false_path -hold -from $ring_bank -to [get_clocks clk]
 # The acknowledge toggle and the copy-valid level each enter a two-stage
 # synchronizer on ring_clk. The bound keeps their first stages close.
 set core_answers [get_cells {u_ring.u_copy.ack* u_ring.u_copy.cfg_valid*}]
-set_max_delay 1000 -ignore_clock_latency -from $core_answers -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from $core_answers -to [get_clocks ring_clk]
 set_false_path -hold -from $core_answers -to [get_clocks ring_clk]
 
 # The status snapshot is loaded with the acknowledge toggle and read by the
 # ring only after that toggle is synchronized, at least two ring_clk cycles
 # later. The bound is far inside that window.
 set status_snapshot [get_cells u_ring.u_copy.snapshot*]
-set_max_delay 1000 -ignore_clock_latency -from $status_snapshot -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from $status_snapshot -to [get_clocks ring_clk]
 set_false_path -hold -from $status_snapshot -to [get_clocks ring_clk]
