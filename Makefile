@@ -6,9 +6,37 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 PROJECT_ROOT := $(abspath .)
-BUILD        := build
-STAMPS       := $(BUILD)/stamps
 THREADS      ?= 4
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# Without GRADE every target builds release 1.1 at 1.0 GHz in build/. GRADE
+# names another speed grade of the same RTL, whose settings lie in
+# flow/grade_GRADE.mk, with its own build folder, sign-off configuration and
+# clk period (specification section 12). The restricted views do not depend
+# on the grade and stay in build/views.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD          := build
+SIGNOFF_CONFIG := signoff/citrine_ibc.toml
+GRADE_FILES    :=
+else
+GRADE_FILES    := flow/grade_$(GRADE).mk
+ifeq ($(wildcard $(GRADE_FILES)),)
+$(error GRADE=$(GRADE) has no $(GRADE_FILES))
+endif
+include $(GRADE_FILES)
+BUILD          := build/$(GRADE)
+SIGNOFF_CONFIG := signoff/citrine_ibc_$(GRADE).toml
+export GRADE
+endif
+
+STAMPS       := $(BUILD)/stamps
+SYNTH_DIR    := $(BUILD)/synth
+VERIFY_DIR   := $(BUILD)/verify
+EQUIV_DIR    := $(BUILD)/verify/equiv
+FLOW_RESULTS := $(BUILD)/flow/results/asap7/citrine_ibc/base
 
 include tools/tools.mk
 include mk/bench.mk
@@ -21,13 +49,13 @@ RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 # ----------------------------------------------------------------------------
 # Restricted views
 # ----------------------------------------------------------------------------
-VIEWS_DIR   := $(BUILD)/views
+VIEWS_DIR   := build/views
 VIEWS_DONE  := $(VIEWS_DIR)/manifest.tsv
 
-$(STAMPS)/views.sha: FORCE
+build/stamps/views.sha: FORCE
 	@scripts/stamp.sh $@ flow/views/restricted_views.tcl
 
-$(VIEWS_DONE): $(STAMPS)/views.sha
+$(VIEWS_DONE): build/stamps/views.sha
 	tclsh flow/views/restricted_views.tcl -out $(VIEWS_DIR)
 
 views: $(VIEWS_DONE)
@@ -36,7 +64,7 @@ views: $(VIEWS_DONE)
 # Synthesis
 # ----------------------------------------------------------------------------
 $(STAMPS)/synth.sha: FORCE
-	@scripts/stamp.sh $@ $(RTL_SOURCES) tools/synth.tcl constraints/func.sdc flow/views/restricted_views.tcl
+	@scripts/stamp.sh $@ $(RTL_SOURCES) tools/synth.tcl constraints/func.sdc flow/views/restricted_views.tcl $(GRADE_FILES)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha $(VIEWS_DONE)
 	@mkdir -p $(SYNTH_DIR)
@@ -52,12 +80,12 @@ audit-synth: $(SYNTH_NETLIST)
 # Layout through placement
 # ----------------------------------------------------------------------------
 FLOW_WORK    := $(BUILD)/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/citrine_ibc/base
 FLOW_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
                 WORK_HOME=$(PROJECT_ROOT)/$(FLOW_WORK) \
                 NUM_CORES=$(THREADS) \
-                DONT_USE_CELLS="$(FLOW_DONT_USE)"
+                DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+                SYNTH_NETLIST_FILES=$(PROJECT_ROOT)/$(SYNTH_NETLIST)
 
 # The platform sets its own dont-use list after the design's settings, so it
 # is given on the command line. The restricted views already lack the banned
@@ -109,7 +137,10 @@ check-constraints: $(FLOW_RESULTS)/3_place.def
 # The placed design has no clock tree and no hold repair yet, which added
 # 2.8 points between placement and routing in run r05, so its utilization
 # is held to a band from 46% up to the routed band's top.
-PLACED_BAND := 6.0 0.5
+PLACED_BAND ?= 6.0 0.5
+
+# A grade may set its own routed band (UTILIZATION_BAND in its file).
+FINAL_BAND := $(if $(GRADE),--band $(UTILIZATION_BAND))
 
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk --band $(PLACED_BAND)
@@ -253,8 +284,6 @@ handoff-check: $(VIEWS_DONE)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-SIGNOFF_CONFIG := signoff/citrine_ibc.toml
-
 signoff-lock:
 	signoff lock
 
@@ -288,7 +317,7 @@ audit-final: $(FLOW_RESULTS)/6_final.def
 	tclsh scripts/audit_netlist.tcl $(FLOW_RESULTS)/6_final.v -views $(VIEWS_DIR) -top citrine_ibc
 
 check-floorplan-final: $(FLOW_RESULTS)/6_final.def
-	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --config flow/config.mk $(FINAL_BAND)
 
 clock-report: $(FLOW_RESULTS)/6_final.def
 	CLOCK_CORNERS="slow fast" \
@@ -312,6 +341,19 @@ hold-classes: $(FLOW_RESULTS)/6_final.def
 	$(ROUTER_SCRIPT) scripts/hold_classes.tcl > $(FLOW_WORK)/hold_classes.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/hold_classes.log; exit 1; }
 	@cat $(FLOW_WORK)/hold_classes.txt
+
+# Worst setup path of each class at one corner (a report for the run
+# records): PATHS_STAGE 3_place uses wires estimated from the placement.
+PATHS_CORNER ?= SS
+PATHS_STAGE  ?= 6_final
+path-classes: $(FLOW_RESULTS)/$(PATHS_STAGE).def
+	PATHS_LIBS="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_$(PATHS_CORNER)_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
+	PATHS_DB=$(FLOW_RESULTS)/$(PATHS_STAGE).odb \
+	PATHS_SPEF=$(if $(filter 6_final,$(PATHS_STAGE)),$(FLOW_RESULTS)/6_final.spef) \
+	PATHS_OUT=$(FLOW_WORK)/path_classes_$(PATHS_STAGE)_$(PATHS_CORNER).txt \
+	$(ROUTER_SCRIPT) scripts/path_classes.tcl > $(FLOW_WORK)/path_classes.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/path_classes.log; exit 1; }
+	@cat $(FLOW_WORK)/path_classes_$(PATHS_STAGE)_$(PATHS_CORNER).txt
 
 reset-xcheck-final: $(FLOW_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v XCHECK_DIR=$(BUILD)/verify/xcheck_final
@@ -358,5 +400,5 @@ help:
 
 FORCE:
 
-.PHONY: views synth audit-synth place layout picture handoff handoff-check check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final scan-shift-final hold-classes check-constraints equiv-place check-floorplan audit-place signoff-lock \
+.PHONY: views synth audit-synth place layout picture path-classes handoff handoff-check check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final scan-shift-final hold-classes check-constraints equiv-place check-floorplan audit-place signoff-lock \
         signoff-function signoff-early ci help FORCE

@@ -133,3 +133,12 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # Final report
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL ?= $(FLOW_DIR)/metal_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# GRADE names a speed grade whose settings follow; without it the flow builds
+# release 1.1.
+ifneq ($(GRADE),)
+include $(FLOW_DIR)/grade_$(GRADE).mk
+endif
