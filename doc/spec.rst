@@ -638,3 +638,233 @@ specification. The following table gives its runs.
 Scan shift through every chain, a four-state simulation in which no control
 output is unknown after reset, and the floorplan and scan checks are the
 project's own scripts. Every other check is run by the sign-off command.
+
+12. Fast grade
+==============
+
+The fast grade is the RTL of release 1.1 (frozen at commit 9cf9b59), its
+testbench and its outline, banks, pin sides and pin positions, laid out
+again for a clk period of 833 ps (1.2 GHz). It is built with
+``make ... GRADE=fast`` in ``build/fast`` and judged by
+``signoff/citrine_ibc_fast.toml``; release 1.1 builds without the variable,
+unchanged. It becomes release 1.2.
+
+12.1 Targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Fast grade
+   * - clk period, func mode, SS 0.63 V 100 C
+     - 1,000 ps
+     - 833 ps
+   * - uncertainty (setup, hold), OCV, SRAM derate
+     - 30 ps, 8 ps, 5%, 10%
+     - the same
+   * - ref_* budget, in and out
+     - 350 ps (35%)
+     - 292 ps (35%)
+   * - org_*, cmd_* budget
+     - 450 ps (45%)
+     - 375 ps (45%)
+   * - res_* budget
+     - 550 ps (55%)
+     - 459 ps (55%)
+   * - other functional ports
+     - 450 ps in, 550 ps out
+     - 45% in, 55% out of the delay's clock
+   * - ring ports; ring_clk; shift
+     - 4 ns; 10 ns; 10 ns
+     - the same
+   * - SRAM power counted for the drop
+     - 3.0 mW each
+     - 3.6 mW each
+   * - static drop per rail
+     - at most 3%
+     - at most 3%
+   * - die area goal
+     - at most 26,428 um\ :sup:`2`
+     - at most 25,766 um\ :sup:`2` (the outline of release 1.1)
+   * - routed utilization of the 11,909 um\ :sup:`2` of free rows
+     - 51.5% to 52.5%
+     - 51.5% to 56%
+
+Every other target holds as in release 1.1: no banned instance, SLVT at most
+35% of routed instances, signals on M1 to M7 and the grid on M8 and M9,
+clock slew at most 60 ps at TT, port register skew at most 50 ps, hold in
+both modes at SS, TT and FF, at least 950 candidates per 1,000 cycles, DRC
+and LVS clean, coverage and mutants. The hold margin of repair stays 10 ps.
+
+Each budget is the share of the period rounded up to a whole ps, so that no
+budget lies below its share: 55% of 833 ps is 458.15 ps, and the grade
+gives 459 ps. In the functional mode scan_in[7] and scan_out[7] are timed
+from ring_clk, so their shares of 45% and 55% give 4.5 and 5.5 ns; both
+paths are held by scan_en at 0 there. The constraint files are those of
+release 1.1: they read the period from CLK_PERIOD_PS, which
+``flow/grade_fast.mk`` sets for synthesis and the flow, and the grade's
+sign-off configuration passes to each mode. Without it they give the
+figures of release 1.1, and a clean build reproduces the routed DEF of run
+r11 byte for byte.
+
+12.2 Paths at 833 ps on the layout of release 1.1
+-------------------------------------------------
+
+The following table gives the worst setup path of each class at SS when the
+routed database of run r11 is timed at 833 ps with the grade's budgets, by
+``make path-classes`` (``scripts/path_classes.tcl``, the flow's extraction,
+one corner a session). Each endpoint counts once, under its worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst slack
+     - Ends missing
+     - Worst path
+     - Needs
+   * - lane adder trees
+     - -136.0 ps
+     - 554 of 4,582
+     - col_coef to partial, lane 3
+     - 17% of a 790 ps path
+   * - lane to pair compare
+     - -119.4 ps
+     - 27 of 242
+     - satd to u_pair.cand_cost
+     - 15%
+   * - cost adder
+     - -99.0 ps
+     - 13 of 206
+     - length_sum to rate
+     - 13%
+   * - validity decision into the bank enables
+     - -94.1 ps
+     - 14 of 274
+     - search token through refmem_validity to bank_ce
+     - 12%
+   * - validity decision into the token
+     - +20.1 ps
+     - 0 of 68
+     - search token to v_token.ok
+     - none
+   * - ranker
+     - -92.1 ps
+     - 419 of 1,517
+     - ins_slot to slot_cost
+     - 12%
+   * - result register
+     - -62.9 ps
+     - 26 of 87
+     - head to res_cost
+     - 8%
+   * - res_ready into the result register
+     - -28.6 ps
+     - 12 of 35
+     - res_ready to res_vy (459 ps budget)
+     - 8% of the 374 ps left
+   * - outputs
+     - -24.0 ps
+     - 1 of 55
+     - reset synchronizer to res_valid
+     - 7% of the 374 ps left
+   * - read bus into the crossbar
+     - -34.8 ps
+     - 8 of 2,226
+     - x1_shift to x2_window
+     - 5%
+   * - search sequencer
+     - -35.8 ps
+     - 12 of 4,394
+     - walk_count to walk_xr
+     - 5%
+   * - other inputs
+     - +56.5 ps
+     - 0
+     - cmd_data to err_command
+     - none
+   * - SRAM inputs
+     - +351.7 ps
+     - 0
+     - bank_wdata to wd_in
+     - none
+   * - SRAM outputs
+     - +444.5 ps
+     - 0
+     - rd_out to capture word
+     - none
+
+About 1,100 endpoints miss, by -43.6 ns in all. The SRAM paths keep more
+than 350 ps. Every miss lies in logic that synthesis and repair sized for
+1,000 ps: the largest, the lane adder trees, needs about a sixth of its
+delay, which the kit's faster threshold gives on a path of plain gates
+(SLVT cells are some 20% faster than RVT at SS).
+
+12.3 Method
+-----------
+
+The RTL does not change. A path that only an RTL change could close is
+recorded with its class and figures and stays open.
+
+- Synthesis: the period of the grade and its budgets reach synthesis
+  through the same constraint file, and synthesis runs at high effort
+  (``tools/README.rst``), which also builds at the default effort and keeps
+  the better netlist. Adders and comparators are thus mapped for 833 ps.
+- Threshold voltages: registers, scan flops and clock buffers stay LVT
+  (the restricted list bars SLVT sequential cells, and LVT is the flow's
+  first threshold). Combinational cells are drawn from LVT, RVT and SLVT by
+  synthesis and by the threshold swaps of setup repair. The budget is 35%
+  of instances. In run r11 the combinational cells of the four lanes
+  numbered 8,458 of 40,951 instances (21%), and those of the ranker, the
+  pair compare and the cost adder 6,354 more (16%), so the lanes with the
+  worst paths could be SLVT throughout and stay inside the budget, but not
+  the whole rate unit. The audit script reports the share of every run.
+- Useful skew: none at first. The tree is balanced as in release 1.1, and
+  repair works on the data paths. Skew is the third attempt if the first
+  two leave misses: the capture clocks of the lane partial and satd
+  registers would be delayed by buffers on their leaf nets, where the next
+  stage has slack.
+- Placement: density and timing-driven placement as in release 1.1. Faster
+  and larger cells may add one to three points of utilization; the
+  grade's band reaches 56%.
+- Grid: unchanged (section 12.4).
+- Hold: the repair margin stays 10 ps. The flow's multicycle on scan_en
+  (section 6) counts clk cycles, and at 833 ps the two clocks share no edge
+  within reach of the timer, so the flow cuts the setup checks of scan_en
+  between the two clocks and keeps their hold checks, which the timer takes
+  at the common edge at time zero as shift does (constraints/func.sdc,
+  last block). Sign-off reads neither block.
+
+Fall-back: if three different attempts (the threshold plan, the synthesis
+plan and the skew plan) leave a miss with every other target holding, the
+grade is released at the highest of 1.15, 1.1 and 1.05 GHz that passes
+sign-off, with the budgets at the same shares and the SRAM power scaled to
+that clock, and 1.2 GHz stays in ``signoff/pending`` with its best figure
+and the class that limits it.
+
+12.4 Power, drop and grid
+-------------------------
+
+Run r11 drew 63.69 mW at TT on the workload: 17.01 mW in the logic (3.21 mW
+clock, 4.33 combinational, 9.47 sequential) and 46.68 mW in the banks, of
+which 24.0 mW is the 3 mW per bank added by the requirements and 22.68 mW
+their Liberty power. At 1.2 GHz the switching parts scale with the clock:
+about 20.4 mW in the logic, a few percent more for larger cells and SLVT
+leakage, 27.2 mW of Liberty bank power and 28.8 mW added (3.6 mW a bank),
+some 77 mW in all, a fifth more.
+
+The drop of r11 was 2.09% on VDD and 1.51% on VSS, each at a clock leaf
+buffer (clkbuf_leaf_49_clk near the middle of the 10.8 um pitch between two
+VDD straps, and clkbuf_leaf_69_clk). The banks take their power from the
+M4 pins under the straps, so the rail drop at those points follows the
+logic current. Scaled by 1.2 for the clock and by 1.05 for larger cells,
+the estimate is 2.6% on VDD and 1.9% on VSS, under the limit. The grid
+therefore stays as it is: M8 and M9 straps, one VDD and one VSS in every
+10.8 um, at the offsets of section 9 (4.86 um on M9, 4.59 um on M8). It
+also keeps the supply pins of the abstract, the parent's attach points,
+where they were in release 1.1. A halved pitch over the logic would cut the
+rail part of the drop by about four (P\ :sup:`2`) at the cost of M8 and M9
+tracks that the abstract closes; it is the step to take if a grade run
+reads 2.8% or more.
