@@ -284,19 +284,27 @@ handoff-check: $(VIEWS_DONE)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# A grade's design description gives clk its period and runs the workload
+# at it, so that power and drop are those of the grade.
+DESIGN_JSON := $(if $(GRADE),$(BUILD)/design.json)
+
+$(BUILD)/design.json: design.json scripts/grade_design.py $(GRADE_FILES)
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --period-ps $(CLK_PERIOD_PS) design.json $@
+
 signoff-lock:
 	signoff lock
 
 # The sign-off corners name the restricted views, so they are built first.
 # The placed design stands in for the routed one, so that the run also prints
 # the outline goal and judges the placement.
-signoff-function: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE)
+signoff-function: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,placement,goals -D stage=3_place -v
 
 equiv-place: $(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_RESULTS)/3_place.v
 
-signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE)
+signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
 
 # ----------------------------------------------------------------------------
@@ -310,7 +318,7 @@ SIGNOFF_STEPS := signoff-full audit-final check-floorplan-final clock-report hol
 # SIGNOFF_ARGS passes --record or --release to the full run.
 SIGNOFF_ARGS ?=
 
-signoff-full: $(FLOW_RESULTS)/6_final.def $(VIEWS_DONE)
+signoff-full: $(FLOW_RESULTS)/6_final.def $(VIEWS_DONE) $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 audit-final: $(FLOW_RESULTS)/6_final.def
@@ -381,6 +389,12 @@ signoff:
 # ----------------------------------------------------------------------------
 CI_STEPS := place signoff-function check-constraints check-floorplan audit-place equiv-place check-cases verify-cases signoff-early
 
+# The fast grade through placement: synthesis, the placed-design checks, the
+# equivalence proof and the early sign-off run (about 3 minutes). Its
+# function checks are those of release 1.1, which share RTL and testbench.
+CI_GRADE       := fast
+CI_GRADE_STEPS := place check-constraints check-floorplan audit-place equiv-place signoff-early
+
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -389,6 +403,14 @@ ci:
 	    passed=$$((passed + 1)); echo "--- $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "--- $$step FAILED"; \
+	  fi; \
+	done; \
+	for step in $(CI_GRADE_STEPS); do \
+	  echo "=== $$step GRADE=$(CI_GRADE)"; \
+	  if $(MAKE) --no-print-directory $$step GRADE=$(CI_GRADE); then \
+	    passed=$$((passed + 1)); echo "--- $$step GRADE=$(CI_GRADE) passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "--- $$step GRADE=$(CI_GRADE) FAILED"; \
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

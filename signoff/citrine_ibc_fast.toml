@@ -7,8 +7,10 @@
 # every entry is that of citrine_ibc.toml but for the layout and netlist
 # folders and the period that each mode passes to the constraints.
 
+# The design description is design.json with clk at 833 ps and the
+# workload run at that period, written by scripts/grade_design.py.
 include = "signoff/citrine_ibc_fast.limits.toml"
-design  = "design.json"
+design  = "build/fast/design.json"
 
 # Another layout can be judged with -D layout=FOLDER, which must hold the
 # flow's 6_final.def and 6_final.gds. Continuous integration judges the
