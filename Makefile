@@ -154,6 +154,17 @@ check-cases: $(VIEWS_DONE)
 	  if [ "$$expect" = PASS ] && [ $$status -ne 0 ]; then echo "$$case: expected PASS"; exit 1; fi; \
 	  if [ "$$expect" != PASS ] && [ $$status -eq 0 ]; then echo "$$case: expected a failure"; exit 1; fi; \
 	done
+	@band=$$(sed -n 's/^export UTILIZATION_BAND *= *//p' flow/grade_fast.mk); \
+	test -n "$$band" || { echo "flow/grade_fast.mk sets no UTILIZATION_BAND"; exit 1; }; \
+	mkdir -p $(BUILD); \
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_reference.def \
+	  --config tests/cases/floorplan_cases.mk --band $$band > /dev/null 2>&1 \
+	  || { echo "floorplan_reference.def: expected PASS in the fast grade's band"; exit 1; }; \
+	if python3 scripts/check_floorplan.py --def tests/cases/floorplan_grade_band.def \
+	     --config tests/cases/floorplan_cases.mk --band $$band > $(BUILD)/grade_band_case.log 2>&1 \
+	   || ! grep -q '^FAIL utilization' $(BUILD)/grade_band_case.log; then \
+	  echo "floorplan_grade_band.def: expected a utilization failure in the fast grade's band"; exit 1; \
+	fi
 	@! tclsh scripts/audit_netlist.tcl tests/cases/audit_banned.v -views $(VIEWS_DIR) > /dev/null 2>&1
 	@echo "check cases: every bad input failed and the reference passed"
 
