@@ -78,6 +78,24 @@ if {[info exists ::env(CITRINE_LANES)]} {
 read_rtl -top citrine_ibc -ignore_assertions {*}$lane_define {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# The crossing bounds of the constraints name flat cells, and this session
+# names them by hierarchy (u_ring/u_regs/...), so they are dropped above
+# (SDC-002). At 1,000 ps the crossings are then timed between edges one clk
+# period apart, the same bound. A grade's period shares no edge with
+# ring_clk, so there the bounds are given again by hierarchical name.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set period $::env(CLK_PERIOD_PS)
+    set to_core [get_cells -quiet {u_ring/u_regs/xfer_req* u_ring/u_regs/xfer_cfg* u_ring/u_regs/xfer_load* u_ring/u_regs/xfer_clear*}]
+    set to_ring [get_cells -quiet {u_ring/u_copy/ack* u_ring/u_copy/cfg_valid* u_ring/u_copy/snapshot*}]
+    if {[llength $to_core] != 51 || [llength $to_ring] != 5} {
+        error "crossing registers: [llength $to_core] to clk and [llength $to_ring] to ring_clk, expected 51 and 5"
+    }
+    set_max_delay $period -ignore_clock_latency -from $to_core -to [get_clocks clk]
+    set_false_path -hold -from $to_core -to [get_clocks clk]
+    set_max_delay $period -ignore_clock_latency -from $to_ring -to [get_clocks ring_clk]
+    set_false_path -hold -from $to_ring -to [get_clocks ring_clk]
+}
+
 # Release 1.1 builds at the default effort. A speed grade (GRADE set, its
 # clk period in CLK_PERIOD_PS) builds at high effort, which also builds at
 # the default and keeps the better netlist.
