@@ -224,3 +224,91 @@ findings and what was done with each.
      - minor
      - Both figures corrected in the spec.
      - setup at SS on run r10
+
+The plan of the fast grade (spec section 12) was reviewed against the
+requirements and the grade's targets before its recorded runs, with the
+routed layouts of release 1.1 and the grade's first trial layouts at hand.
+The following table gives the findings and what was done with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - The plan put the VDD hot spot of r11 half a pitch from its straps and
+       named a halved M9 pitch as the remedy. The rail under that clock leaf
+       buffer has stacks at x = 22.14 and 54.54 um only, because the M8
+       piece above blocks the two between, so it sees 226 ohm of rail
+       against 74 ohm. Every worst point of r11 and of the grade's first
+       layouts lies on such a 32.4 um span, and the grade's drop did not
+       follow its power (VSS 2.22% at 1.19 times the power of r11).
+     - serious
+     - The grade cuts the M8 pieces at every second M9 pair (longest span
+       21.6 um) and keeps the M9 straps and their offsets. Spec section 12.4
+       gives the cause and the three grids tried.
+     - IR check of the sign-off command on trials t8 to t10 and on the
+       grade's recorded run
+   * - DR-29
+     - The plan gave no share of the drop to the parent for the grade. By
+       its own estimate the parent would keep 0.4% on VDD, and the first
+       trial layout left 0.78% on VSS, at 1.19 times the current of
+       release 1.1.
+     - serious
+     - With the grid of DR-28 the block drops about 1.3% and 1.1%. The
+       integration notes give the drop, the share left and the power of
+       each grade (section 7.3).
+     - IR check of the grade's recorded run
+   * - DR-30
+     - The grade's configuration read design.json with clk at 1 ns, so the
+       workload ran at 1 ns and the power check refused it ("the workload's
+       power is not known").
+     - moderate
+     - ``scripts/grade_design.py`` writes the grade's description with clk
+       and the workload run at 833 ps into the grade's build folder.
+     - power check of the sign-off command (workload at 0.834 ns)
+   * - DR-31
+     - The grade's limits file is not in the locked set, so the plan was
+       thought unable to pass the release bars' lock check.
+     - moderate
+     - No change. The lock check passes for the grade's configuration,
+       because the locked set holds no limits file of its name. The
+       grade's limits are the project's statement of spec section 12.1 and
+       are not locked, which the README says.
+     - lock check of the grade's release run
+   * - DR-32
+     - Continuous integration read only release 1.1's branch of the
+       constraints, so a constraint of the grade that matches nothing could
+       land unnoticed.
+     - moderate
+     - ``make ci`` runs the grade's synthesis, placement, placed-design
+       checks, equivalence and early sign-off run.
+     - continuous integration
+   * - DR-33
+     - Synthesis drops the crossing bounds, which name flat cells, and at
+       833 ps timed a crossing between unaligned edges as its worst path
+       (113 ps short), which may steer the netlist.
+     - minor
+     - For a grade the synthesis script gives the bounds again by
+       hierarchical name. The estimate misses by 44 ps, and the worst path
+       is the reset synchronizer to res_valid.
+     - synthesis log of the grade
+   * - DR-34
+     - The plan kept a port register skew bar of 50 ps, which the sign-off
+       command holds to 5% of the period (41.7 ps at 833 ps), and gave the
+       fall-back clocks no whole-ps period.
+     - minor
+     - Both stated in spec section 12 (869, 909 and 952 ps).
+     - clocks check of the grade's recorded run
+   * - DR-35
+     - The read-bus row of the path table showed the crossbar's own stage.
+       Control paths are the worst at most crossbar endpoints, so the read
+       bus had no figure of its own.
+     - minor
+     - ``scripts/path_classes.tcl`` times the read bus from the capture
+       registers on its own: +179.2 ps at 833 ps on r11.
+     - path classes of r11 and of the grade's recorded run

@@ -697,6 +697,11 @@ Every other target holds as in release 1.1: no banned instance, SLVT at most
 clock slew at most 60 ps at TT, port register skew at most 50 ps, hold in
 both modes at SS, TT and FF, at least 950 candidates per 1,000 cycles, DRC
 and LVS clean, coverage and mutants. The hold margin of repair stays 10 ps.
+The sign-off command holds port register skew to 5% of the period on this
+kit, 41.7 ps at 833 ps, which is tighter than the 50 ps of the requirements.
+The grade's design description gives clk its period, and the testbench's
+workload run, whose activity gives the power and whose count gives the
+throughput figure, runs at 833 ps (``scripts/grade_design.py``).
 
 Each budget is the share of the period rounded up to a whole ps, so that no
 budget lies below its share: 55% of 833 ps is 458.15 ps, and the grade
@@ -715,7 +720,10 @@ r11 byte for byte.
 The following table gives the worst setup path of each class at SS when the
 routed database of run r11 is timed at 833 ps with the grade's budgets, by
 ``make path-classes`` (``scripts/path_classes.tcl``, the flow's extraction,
-one corner a session). Each endpoint counts once, under its worst path.
+one corner a session). Each endpoint counts once, under its worst path,
+except for the read bus, whose worst path from the capture registers to the
+crossbar is timed on its own, because control paths are the worst at most
+of its endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -770,7 +778,12 @@ one corner a session). Each endpoint counts once, under its worst path.
      - 1 of 55
      - reset synchronizer to res_valid
      - 7% of the 374 ps left
-   * - read bus into the crossbar
+   * - read bus, capture registers to the crossbar's first stage
+     - +179.2 ps
+     - 0
+     - capture word of bank 6 to x1_rows
+     - none
+   * - crossbar, first to second stage
      - -34.8 ps
      - 8 of 2,226
      - x1_shift to x2_window
@@ -842,7 +855,16 @@ plan and the skew plan) leave a miss with every other target holding, the
 grade is released at the highest of 1.15, 1.1 and 1.05 GHz that passes
 sign-off, with the budgets at the same shares and the SRAM power scaled to
 that clock, and 1.2 GHz stays in ``signoff/pending`` with its best figure
-and the class that limits it.
+and the class that limits it. The periods are taken in whole ps and rounded
+down, so that the clock is at least the named one: 869, 909 and 952 ps,
+with 3.45, 3.30 and 3.15 mW a bank.
+
+In the synthesis session the crossing bounds of the constraints match no
+cell, since they name flat cells there. At 1,000 ps the crossings are then
+timed between edges one clk period apart, the bound itself. At 833 ps the
+edges do not align, and one crossing through one inverter became the worst
+path of synthesis (113 ps short). For a grade the synthesis script gives
+the bounds again by hierarchical name (``tools/README.rst``).
 
 12.4 Power, drop and grid
 -------------------------
@@ -853,18 +875,67 @@ which 24.0 mW is the 3 mW per bank added by the requirements and 22.68 mW
 their Liberty power. At 1.2 GHz the switching parts scale with the clock:
 about 20.4 mW in the logic, a few percent more for larger cells and SLVT
 leakage, 27.2 mW of Liberty bank power and 28.8 mW added (3.6 mW a bank),
-some 77 mW in all, a fifth more.
+some 77 mW in all, a fifth more. The grade's trial layouts drew 75.6 to
+76.0 mW.
 
-The drop of r11 was 2.09% on VDD and 1.51% on VSS, each at a clock leaf
-buffer (clkbuf_leaf_49_clk near the middle of the 10.8 um pitch between two
-VDD straps, and clkbuf_leaf_69_clk). The banks take their power from the
-M4 pins under the straps, so the rail drop at those points follows the
-logic current. Scaled by 1.2 for the clock and by 1.05 for larger cells,
-the estimate is 2.6% on VDD and 1.9% on VSS, under the limit. The grid
-therefore stays as it is: M8 and M9 straps, one VDD and one VSS in every
-10.8 um, at the offsets of section 9 (4.86 um on M9, 4.59 um on M8). It
-also keeps the supply pins of the abstract, the parent's attach points,
-where they were in release 1.1. A halved pitch over the logic would cut the
-rail part of the drop by about four (P\ :sup:`2`) at the cost of M8 and M9
-tracks that the abstract closes; it is the step to take if a grade run
-reads 2.8% or more.
+The worst drop points of r11 were clock leaf buffers: clkbuf_leaf_49_clk on
+VDD (2.09%, at x = 37.75, y = 12.69 um) and clkbuf_leaf_69_clk on VSS
+(1.51%, at 72.41, 47.52 um). Neither lies half a strap pitch from its
+stacks, as the record of r11 read it. Each M8 strap is cut only at every
+third M9 pair, and a rail beneath an M8 piece has no stack to M9 there, so
+both rails are fed from stacks 32.4 um apart: at x = 22.14 and 54.54 um for
+the VDD rail at y = 12.69 um, and at 59.94 and 92.34 um for the VSS rail at
+y = 47.52 um (routed DEF of r11). A load at distance a from one stack and b
+from the other sees r a b / L of rail resistance, with about 28 ohm/um for
+the M1 and M2 rails in parallel (section 9): 226 ohm at the VDD point of
+r11, against 74 ohm with a stack at every VDD strap. The drop therefore
+follows where the leaf buffers land on such spans rather than the total
+power. The first layouts of the grade, on the grid of release 1.1, read
+1.71% and 2.22%, and 1.86% and 1.65%, on VDD and VSS, both worst points again
+on 32.4 um spans.
+
+The grade therefore cuts each M8 strap at every second M9 pair instead of
+every third (``M8_GAP_EVERY`` in ``flow/grade_fast.mk``, ``flow/pdn.tcl``),
+so that no rail in the logic is fed from stacks more than 21.6 um apart.
+The M9 straps keep their pitch of 10.8 um and their offsets of section 9
+(4.86 um on M9, 4.59 um on M8), so the abstract's supply pins, which the
+parent lands on, stay where they are in release 1.1. The following table
+gives the three grids tried on the grade, each at the router's global route
+and with the drop of the sign-off command at 75.8 to 76.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 pieces cut
+     - Longest stack span
+     - VDD drop
+     - VSS drop
+     - Global route overflow
+   * - every third M9 pair (release 1.1)
+     - 32.4 um
+     - 1.86%
+     - 1.65%
+     - 2
+   * - every second M9 pair (fast grade)
+     - 21.6 um
+     - 1.29%
+     - 1.12%
+     - 2
+   * - no M8
+     - 10.8 um
+     - 1.25%
+     - 1.04%
+     - 1
+
+Removing M8 altogether gains less than 0.1 point more and gives up the
+lateral paths that the M8 pieces give where the chip's feed lands unevenly
+(``runs/r06_power_grid.rst``, section 5). With every strap fed, the M8
+pieces carry no current.
+
+The requirements give the 3% to the chip as a whole, so the share that the
+block leaves to the parent is stated for each grade in the integration
+notes (section 7.3). The grade draws about 1.19 times the current of
+release 1.1, so a parent grid that used its whole share of release 1.1 would
+drop that much more with the grade in the same slot. At about 1.3% and 1.1%
+the grade leaves the parent more than release 1.1 does on VDD (0.91%), and
+about 1.9% on VSS (1.49% in release 1.1).

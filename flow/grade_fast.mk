@@ -13,3 +13,10 @@ export CLK_PERIOD_PS = 833
 # 46% to 56%.
 export UTILIZATION_BAND = 0.5 4.0
 PLACED_BAND = 6.0 4.0
+
+# M8 pieces cut at every second M9 pair instead of every third. A rail under
+# a piece has no stack to M9 there, and the worst drop points of release 1.1
+# and of the grade's first layouts lay on rails whose stacks stood 32.4 um
+# apart; at 21.6 um the drop fell from 1.86% to 1.29% on VDD and from 1.65%
+# to 1.12% on VSS at 76 mW (specification section 12.4).
+export M8_GAP_EVERY = 2

@@ -71,13 +71,16 @@ utl::info FLW 942 [format "Strap offsets M9 %.3f um, M8 %.3f um, inner core edge
 # up the core, so that every rail under a piece reaches both nets in the next
 # gap. Temporary M8 blockages cut the gaps while the mesh is built, and are
 # removed before the rails are joined to M9.
+# M8_GAP_EVERY (M9 pairs, 3 by default) sets how often; 0 builds no M8 at
+# all, so that every rail reaches M9 at every strap.
+set gap_every [expr { [info exists ::env(M8_GAP_EVERY)] ? $::env(M8_GAP_EVERY) : 3 }]
 set blockages {}
 
 set strap_index 0
-for { set y [expr { $core_y0 + $m8_offset }] } { $y + $strap_width < $core_y1 } \
+for { set y [expr { $core_y0 + $m8_offset }] } { $gap_every > 0 && $y + $strap_width < $core_y1 } \
     { set y [expr { $y + $m8_pitch / 2.0 }] } {
-  for { set pair [expr { $strap_index % 3 }] } \
-      { $core_x0 + $m9_offset + $pair * $m9_pitch < $core_x1 } { incr pair 3 } {
+  for { set pair [expr { $strap_index % $gap_every }] } \
+      { $core_x0 + $m9_offset + $pair * $m9_pitch < $core_x1 } { incr pair $gap_every } {
     set gap_x0 [expr { $core_x0 + $m9_offset + $pair * $m9_pitch - $gap_margin }]
     set gap_x1 [expr { $gap_x0 + $m9_pitch / 2.0 + $strap_width + 2 * $gap_margin }]
     lappend blockages [odb::dbObstruction_create $block $m8 \
@@ -124,20 +127,24 @@ dict for {arm box} $arms {
 # ----------------------------------------------------------------------------
 # M8 and M9 mesh
 # ----------------------------------------------------------------------------
-set_voltage_domain -name CORE -power VDD -ground VSS
+if { $gap_every > 0 } {
+  set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width $strap_width -pitch $m8_pitch -offset $m8_offset \
-  -spacing [expr { $m8_pitch / 2.0 - $strap_width }]
-add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $m9_pitch -offset $m9_offset \
-  -spacing [expr { $m9_pitch / 2.0 - $strap_width }]
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
-pdngen
+  define_pdn_grid -name mesh -voltage_domains CORE
+  add_pdn_stripe -grid mesh -layer M8 -width $strap_width -pitch $m8_pitch -offset $m8_offset \
+    -spacing [expr { $m8_pitch / 2.0 - $strap_width }]
+  add_pdn_stripe -grid mesh -layer M9 -width $strap_width -pitch $m9_pitch -offset $m9_offset \
+    -spacing [expr { $m9_pitch / 2.0 - $strap_width }]
+  add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+  pdngen
+}
 
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
-pdngen -reset
+if { $gap_every > 0 } {
+  pdngen -reset
+}
 
 # ----------------------------------------------------------------------------
 # Rails and bank pins

@@ -153,7 +153,11 @@ The worst drop rose from 1.44% (VDD) and 1.47% (VSS) in r08 to 1.76% and
 As in r08, the worst points are clock leaf buffers, which switch every
 cycle. The VDD point of r11 lies 4.8 um from one VDD strap and 6.0 um from
 the next, close to the middle of the 10.8 um pitch, where the strap offset
-of the new outline put it. The rails are 4% shorter for the same power, and
+of the new outline put it. (Correction, from the review of the fast grade,
+DR-28: the rail under that point has no stack to M9 at those two straps,
+because the M8 piece above it blocks them, and is fed from stacks 32.4 um
+apart, at x = 22.14 and 54.54 um. The VSS point lies on such a span as
+well. Specification section 12.4 gives the figures.) The rails are 4% shorter for the same power, and
 review finding DR-23 expected about 1.53%. The share of the 3% left to the
 parent falls to 0.91% on VDD and 1.49% on VSS (``doc/integration.rst``,
 section 7.3). No change was made for it, because the limit holds and any

@@ -100,6 +100,16 @@ foreach path $paths {
   }
 }
 
+# The read bus is timed on its own, from the capture registers to the
+# crossbar's first stage, because control paths are the worst at most of
+# those endpoints.
+set read_bus [find_timing_paths -path_delay max -group_path_count 1 \
+                -from [get_cells u_refmem.g_capture*] -to [get_cells u_refmem.u_crossbar.x1_*]]
+if { [llength $read_bus] != 1 } {
+  fail "no path from the capture registers to the crossbar"
+}
+set read_bus [lindex $read_bus 0]
+
 set out [open [need PATHS_OUT] w]
 puts $out "# path_classes.tcl: worst setup slack to clk by class, func mode, period [get_property [get_clocks clk] period] ps, wires $wires"
 puts $out [format "%-20s %9s %7s %7s  %s" class slack_ps failing ends "worst path"]
@@ -110,5 +120,7 @@ foreach class $classes {
     puts $out [format "%-20s %9.1f %7d %7d  %s -> %s" $name $best $failing $count $start $end]
   }
 }
+puts $out [format "%-20s %9.1f %7s %7s  %s -> %s" read_bus [sta::time_sta_ui [$read_bus slack]] - - \
+  [get_full_name [$read_bus startpoint]] [get_full_name [$read_bus endpoint]]]
 close $out
 puts "path classes: [llength $paths] endpoints in [dict size $worst] classes"
