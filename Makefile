@@ -113,8 +113,10 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/3_place.def
 
 layout: $(FLOW_RESULTS)/6_final.def
 
+PICTURE := doc/layout$(if $(GRADE),_$(GRADE)).png
+
 picture: $(FLOW_RESULTS)/6_final.def
-	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(PICTURE) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl > $(FLOW_WORK)/picture.log 2>&1
 
 # Constraints that match nothing show up as warnings when the flow reads or
