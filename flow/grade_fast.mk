@@ -20,3 +20,9 @@ PLACED_BAND = 6.0 4.0
 # apart; at 21.6 um the drop fell from 1.86% to 1.29% on VDD and from 1.65%
 # to 1.12% on VSS at 76 mW (specification section 12.4).
 export M8_GAP_EVERY = 2
+
+# A hold round on the detailed routes, because detailed routing took up to
+# 10 ps of the hold margin from input port paths (0.3 ps left at FF on a
+# trial layout, specification section 12.3)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
