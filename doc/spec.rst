@@ -843,7 +843,13 @@ recorded with its class and figures and stays open.
   and larger cells may add one to three points of utilization; the
   grade's band reaches 56%.
 - Grid: unchanged (section 12.4).
-- Hold: the repair margin stays 10 ps. The flow's multicycle on scan_en
+- Hold: the repair margin stays 10 ps. Repair works at global route, and
+  detailed routing took up to 10 ps of that margin from input port paths
+  (org_data[24] at +0.3 ps at FF in sign-off on a trial layout). The grade
+  therefore repairs hold once more on the extracted detailed routes, to the
+  same margin and without breaking setup, and routes the touched nets again
+  (``flow/post_route.tcl``): 113 cells on the trial, +12.4 ps at FF.
+- Scan enable: the flow's multicycle on scan_en
   (section 6) counts clk cycles, and at 833 ps the two clocks share no edge
   within reach of the timer, so the flow cuts the setup checks of scan_en
   between the two clocks and keeps their hold checks, which the timer takes
