@@ -248,18 +248,18 @@ The following table gives the findings and what was done with each.
        layouts lies on such a 32.4 um span, and the grade's drop did not
        follow its power (VSS 2.22% at 1.19 times the power of r11).
      - serious
-     - The grade cuts the M8 pieces at every second M9 pair (longest span
-       21.6 um) and keeps the M9 straps and their offsets. Spec section 12.4
-       gives the cause and the three grids tried.
+     - The grade builds no M8 straps, so every rail has a stack at every
+       M9 strap of its net (10.8 um), and keeps the M9 straps and their
+       offsets. Spec section 12.4 gives the cause and the grids tried.
      - IR check of the sign-off command on trials t8 to t10 and on the
-       grade's recorded run
+       grade's recorded runs
    * - DR-29
      - The plan gave no share of the drop to the parent for the grade. By
        its own estimate the parent would keep 0.4% on VDD, and the first
        trial layout left 0.78% on VSS, at 1.19 times the current of
        release 1.1.
      - serious
-     - With the grid of DR-28 the block drops about 1.3% and 1.1%. The
+     - With the grid of DR-28 the block drops about 1.25% and 1.04%. The
        integration notes give the drop, the share left and the power of
        each grade (section 7.3).
      - IR check of the grade's recorded run

@@ -900,48 +900,52 @@ power. The first layouts of the grade, on the grid of release 1.1, read
 1.71% and 2.22%, and 1.86% and 1.65%, on VDD and VSS, both worst points again
 on 32.4 um spans.
 
-The grade therefore cuts each M8 strap at every second M9 pair instead of
-every third (``M8_GAP_EVERY`` in ``flow/grade_fast.mk``, ``flow/pdn.tcl``),
-so that no rail in the logic is fed from stacks more than 21.6 um apart.
-The M9 straps keep their pitch of 10.8 um and their offsets of section 9
-(4.86 um on M9, 4.59 um on M8), so the abstract's supply pins, which the
-parent lands on, stay where they are in release 1.1. The following table
-gives the three grids tried on the grade, each at the router's global route
-and with the drop of the sign-off command at 75.8 to 76.0 mW.
+The grade therefore builds no M8 straps (``M8_GAP_EVERY`` of 0 in
+``flow/grade_fast.mk``, ``flow/pdn.tcl``), so that every rail reaches M9 at
+every strap of its net, 10.8 um apart. M8 keeps only the landing pads of
+the via stacks. The M9 straps keep their pitch of 10.8 um and their offset
+of section 9 (4.86 um), so the abstract's supply pins, which the parent
+lands on, stay where they are in release 1.1. The following table gives the
+grids tried on the grade, each with the drop of the sign-off command at
+75.8 to 76.0 mW. A cut at every second pair was tried as well, but each
+piece then touched only one strap of its net, and the grid builder dropped
+every piece, so that trial had no M8 straps either.
 
 .. list-table::
    :header-rows: 1
 
-   * - M8 pieces cut
+   * - Grid
      - Longest stack span
      - VDD drop
      - VSS drop
      - Global route overflow
-   * - every third M9 pair (release 1.1)
+   * - M8 pieces cut at every third M9 pair (release 1.1), trial t8
      - 32.4 um
      - 1.86%
      - 1.65%
      - 2
-   * - every second M9 pair (fast grade)
-     - 21.6 um
+   * - no M8 straps, trial t9 (netlist before the crossing bounds of
+       section 12.3)
+     - 10.8 um
      - 1.29%
      - 1.12%
      - 2
-   * - no M8
+   * - no M8 straps, trial t10 (the grade's netlist)
      - 10.8 um
      - 1.25%
      - 1.04%
      - 1
 
-Removing M8 altogether gains less than 0.1 point more and gives up the
-lateral paths that the M8 pieces give where the chip's feed lands unevenly
-(``runs/r06_power_grid.rst``, section 5). With every strap fed, the M8
-pieces carry no current.
+Without the M8 pieces the worst points move to the rows beside the banks
+and the inner corner, where release 1.1 has no M8 either. The M8 pieces
+gave lateral paths where the chip's feed lands unevenly
+(``runs/r06_power_grid.rst``, section 5). With every strap fed, as the
+integration notes require, they carry no current.
 
 The requirements give the 3% to the chip as a whole, so the share that the
 block leaves to the parent is stated for each grade in the integration
 notes (section 7.3). The grade draws about 1.19 times the current of
 release 1.1, so a parent grid that used its whole share of release 1.1 would
-drop that much more with the grade in the same slot. At about 1.3% and 1.1%
-the grade leaves the parent more than release 1.1 does on VDD (0.91%), and
-about 1.9% on VSS (1.49% in release 1.1).
+drop that much more with the grade in the same slot. At about 1.25% and
+1.04% the grade leaves the parent about 1.75% on VDD (0.91% in release 1.1)
+and about 1.96% on VSS (1.49% in release 1.1).

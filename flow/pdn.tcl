@@ -72,7 +72,8 @@ utl::info FLW 942 [format "Strap offsets M9 %.3f um, M8 %.3f um, inner core edge
 # gap. Temporary M8 blockages cut the gaps while the mesh is built, and are
 # removed before the rails are joined to M9.
 # M8_GAP_EVERY (M9 pairs, 3 by default) sets how often; 0 builds no M8 at
-# all, so that every rail reaches M9 at every strap.
+# all, so that every rail reaches M9 at every strap. At 2 each piece would
+# touch only one strap of its net, and the grid builder drops them all.
 set gap_every [expr { [info exists ::env(M8_GAP_EVERY)] ? $::env(M8_GAP_EVERY) : 3 }]
 set blockages {}
 
