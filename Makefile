@@ -26,6 +26,7 @@ GRADE_FILES    := flow/grade_$(GRADE).mk
 ifeq ($(wildcard $(GRADE_FILES)),)
 $(error GRADE=$(GRADE) has no $(GRADE_FILES))
 endif
+FLOW_DIR       := $(PROJECT_ROOT)/flow
 include $(GRADE_FILES)
 BUILD          := build/$(GRADE)
 SIGNOFF_CONFIG := signoff/citrine_ibc_$(GRADE).toml
@@ -147,6 +148,16 @@ FINAL_BAND := $(if $(GRADE),--band $(UTILIZATION_BAND))
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk --band $(PLACED_BAND)
 
+# A grade keeps the signal pins of release 1.1 (PIN_POSITIONS in its file),
+# on the placed and on the routed design.
+check-pins: $(FLOW_RESULTS)/3_place.def
+	@test -n "$(PIN_POSITIONS)" || { echo "check-pins: GRADE names no pin positions"; exit 1; }
+	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/3_place.def --compare $(PIN_POSITIONS)
+
+check-pins-final: $(FLOW_RESULTS)/6_final.def
+	@test -n "$(PIN_POSITIONS)" || { echo "check-pins-final: GRADE names no pin positions"; exit 1; }
+	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/6_final.def --compare $(PIN_POSITIONS)
+
 # Each of the project's own layout checks must fail on its bad input.
 check-cases: $(VIEWS_DONE)
 	@for case in tests/cases/floorplan_*.def; do \
@@ -166,6 +177,11 @@ check-cases: $(VIEWS_DONE)
 	     --config tests/cases/floorplan_cases.mk --band $$band > $(BUILD)/grade_band_case.log 2>&1 \
 	   || ! grep -q '^FAIL utilization' $(BUILD)/grade_band_case.log; then \
 	  echo "floorplan_grade_band.def: expected a utilization failure in the fast grade's band"; exit 1; \
+	fi
+	@if python3 scripts/pin_positions.py --def tests/cases/floorplan_reference.def \
+	     --compare flow/pins_release_1_1.tcl > $(BUILD)/pins_case.log 2>&1 \
+	   || ! grep -q '^FAIL pin_positions' $(BUILD)/pins_case.log; then \
+	  echo "floorplan_reference.def: expected its pins to differ from release 1.1"; exit 1; \
 	fi
 	@! tclsh scripts/audit_netlist.tcl tests/cases/audit_banned.v -views $(VIEWS_DIR) > /dev/null 2>&1
 	@echo "check cases: every bad input failed and the reference passed"
@@ -326,7 +342,8 @@ signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 # The sign-off command judges the routed design; the project's own scripts
 # cover what it does not measure. Every step runs, and the target fails if
 # any of them failed.
-SIGNOFF_STEPS := signoff-full audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final
+SIGNOFF_STEPS := signoff-full audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final \
+                 $(if $(GRADE),check-pins-final)
 
 # SIGNOFF_ARGS passes --record or --release to the full run.
 SIGNOFF_ARGS ?=
@@ -406,7 +423,7 @@ CI_STEPS := place signoff-function check-constraints check-floorplan audit-place
 # equivalence proof and the early sign-off run (about 3 minutes). Its
 # function checks are those of release 1.1, which share RTL and testbench.
 CI_GRADE       := fast
-CI_GRADE_STEPS := place check-constraints check-floorplan audit-place equiv-place signoff-early
+CI_GRADE_STEPS := place check-constraints check-floorplan check-pins audit-place equiv-place signoff-early
 
 ci:
 	@passed=0; failed=0; \
@@ -435,5 +452,5 @@ help:
 
 FORCE:
 
-.PHONY: views synth audit-synth place layout picture path-classes handoff handoff-check check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final scan-shift-final hold-classes check-constraints equiv-place check-floorplan audit-place signoff-lock \
+.PHONY: views synth audit-synth place layout picture path-classes check-pins check-pins-final handoff handoff-check check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final scan-shift-final hold-classes check-constraints equiv-place check-floorplan audit-place signoff-lock \
         signoff-function signoff-early ci help FORCE

@@ -26,3 +26,7 @@ export M8_GAP_EVERY = 0
 # trial layout, specification section 12.3)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+
+# Every signal pin where release 1.1 has it, written from the routed DEF of
+# run r11 by scripts/pin_positions.py
+export PIN_POSITIONS = $(FLOW_DIR)/pins_release_1_1.tcl

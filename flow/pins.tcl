@@ -157,22 +157,27 @@ place_pin -pin_name clk -layer M5 -pin_size [list 0.024 $pin_length] \
   -location [list [on_track M5 [expr { $corner_x - 4.0 }]] [expr { $pin_length / 2 }]]
 
 # ----------------------------------------------------------------------------
-# Original, command, reset and scan, on the lower-left bottom edge
+# Original, command, reset and scan on the lower-left bottom edge, result and
+# ring on the left edge below the upper banks
 # ----------------------------------------------------------------------------
-set bottom_end [expr { round($corner_x - 8.0) }]
-set_io_pin_constraint -region bottom:2-$bottom_end \
-  -pin_names [concat [port_names org_*] [port_names cmd_*] \
-                [port_names rst_n] [port_names scan_*]]
+# A speed grade takes every signal pin from PIN_POSITIONS, the pins of
+# release 1.1, so that it drops into the same slot. The pin placer would put
+# the bottom and left pins elsewhere for another netlist.
+if { [info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne "" } {
+  source $::env(PIN_POSITIONS)
+} else {
+  set bottom_end [expr { round($corner_x - 8.0) }]
+  set_io_pin_constraint -region bottom:2-$bottom_end \
+    -pin_names [concat [port_names org_*] [port_names cmd_*] \
+                  [port_names rst_n] [port_names scan_*]]
 
-# ----------------------------------------------------------------------------
-# Result and ring, on the left edge below the upper banks
-# ----------------------------------------------------------------------------
-set left_end [expr { round($die_y - 46.0) }]
-set_io_pin_constraint -region left:2-$left_end \
-  -pin_names [concat [port_names res_*] [port_names ring_*]]
+  set left_end [expr { round($die_y - 46.0) }]
+  set_io_pin_constraint -region left:2-$left_end \
+    -pin_names [concat [port_names res_*] [port_names ring_*]]
 
-place_pins -hor_layers M4 -ver_layers M5 \
-  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+  place_pins -hor_layers M4 -ver_layers M5 \
+    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}
 
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
