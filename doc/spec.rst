@@ -842,6 +842,13 @@ recorded with its class and figures and stays open.
 - Placement: density and timing-driven placement as in release 1.1. Faster
   and larger cells may add one to three points of utilization; the
   grade's band reaches 56%.
+- Pins: the pin placer of release 1.1 spreads the bottom and left pins by
+  the netlist, and put 253 of the 371 signal pins elsewhere for the grade's
+  netlist (run r13). The grade places every signal pin where release 1.1
+  has it, from ``flow/pins_release_1_1.tcl``, which
+  ``scripts/pin_positions.py`` writes from the routed DEF of run r11, and
+  ``make check-pins`` and ``check-pins-final`` compare the placed and the
+  routed pins with that file.
 - Grid: unchanged (section 12.4).
 - Hold: the repair margin stays 10 ps. Repair works at global route, and
   detailed routing took up to 10 ps of that margin from input port paths
