@@ -23,7 +23,9 @@ layout of the last full sign-off run, and ends with ``make handoff-check``
      - the layout of the last full sign-off run
    * - sign-off runs of that layout
      - r11 (``runs/r10_outline.rst``) and the release run r12
-       (``runs/r12_release.rst``)
+       (``runs/r12_release.rst``); for the fast grade (section 13), in
+       ``build/fast/handoff``, r14 and the release run r15
+       (``runs/r13_fast_grade.rst``)
 
 The following table lists the files. Files marked as copied are the routed
 layout's own. The others are written by ``make handoff`` from that layout.
@@ -374,28 +376,51 @@ GDS and check them itself.
 --------------------
 
 The supply pins are the M9 straps, and the parent must land each rail on every
-strap. The static drop of the block was analyzed with the supply fed over
-every strap pin (``runs/r06_power_grid.rst``), at 63.69 mW with each bank at
-its Liberty power and 3 mW (run r11). The requirements allow 3% of drop per
-rail for the chip as a whole. The following table gives the share that the block uses and
-what is left for the parent's own drop down to the straps.
+strap. The static drop of each grade was analyzed with the supply fed over
+every strap pin (``runs/r06_power_grid.rst``), at the power of its own
+workload at TT with each bank at its Liberty power and the requirements'
+allowance (3 mW a bank at 1.0 GHz, 3.6 mW at 1.2 GHz). The requirements
+allow 3% of drop per rail for the chip as a whole. The following table gives
+the share that each grade uses and what is left for the parent's own drop
+down to the straps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
+   * - Grade
+     - Power
+     - Rail
      - Block (at the straps to the worst cell)
      - Left for the parent
-   * - VDD
+   * - release 1.1, 1.0 GHz (run r11)
+     - 63.69 mW
+     - VDD
      - 2.09% (14.6 mV)
      - 0.91% (6.4 mV)
-   * - VSS
+   * - release 1.1, 1.0 GHz (run r11)
+     - 63.69 mW
+     - VSS
      - 1.51% (10.6 mV)
      - 1.49% (10.4 mV)
+   * - fast grade, 1.2 GHz (run r14)
+     - 75.82 mW
+     - VDD
+     - 1.30% (9.1 mV)
+     - 1.70% (11.9 mV)
+   * - fast grade, 1.2 GHz (run r14)
+     - 75.82 mW
+     - VSS
+     - 1.17% (8.2 mV)
+     - 1.83% (12.8 mV)
 
-The share left to the parent on VDD is smaller than in release 1.0 (1.56%),
-because the worst VDD point of run r11, a clock leaf buffer, lies near the
-middle between two VDD straps (``runs/r10_outline.rst``, section 5).
+The share left to the parent on VDD in release 1.1 is smaller than in
+release 1.0 (1.56%), because the worst VDD point of run r11, a clock leaf
+buffer, lies on a rail fed from stacks 32.4 um apart under an M8 piece
+(``runs/r10_outline.rst``, section 5, and the Citrine-IBC specification,
+section 12.4). The fast grade builds no M8 straps, so its rails reach M9 at
+every strap. It draws 1.19 times the current of release 1.1, so the parent's
+own drop down to the straps rises by about as much when the fast grade
+takes the slot.
 
 A trial feed through bumps 50 um apart on each rail gave 15 to 18% of drop
 on VDD on earlier grids (run r06, section 5), so every strap must be fed.
@@ -614,6 +639,10 @@ and sets a status bit, and the others are assumed.
 
 The following figures are estimates or rest on partial checks.
 
+- Neither release carries spare cells, so a later fix cannot be made by a
+  change of the metal layers alone. Any netlist change needs a new
+  placement of the changed cells.
+
 - The SRAM has a typical view only. The banks' timing carries twice the
   derate of the logic, and their power, and so the drop of section 7.3, are
   estimates.
@@ -628,3 +657,123 @@ The following figures are estimates or rest on partial checks.
   and +24.34 ps of hold, within 0.05 ps of the router (r08: +21.7 ps and
   +28.0 ps, within 0.1 ps). The other corners and the shift files were not
   read by OpenSTA.
+
+13. Fast grade
+==============
+
+The fast grade (release 1.2) is the same RTL at a clk period of 833 ps
+(1.2 GHz), with the outline, banks, pin sides and pin positions of release
+1.1, so that it drops into the same slot. Sections 1 to 12 hold for it but
+for the figures below. ``make handoff GRADE=fast`` writes its hand-off set
+into ``build/fast/handoff`` from the layout of its last full sign-off run,
+with the same files and the same read-back check, abstract check and parent
+routing test. Its signal pins are those of release 1.1 (``make check-pins``
+compares them), and the PINS section of its DEF, the supply straps
+included, equals that of release 1.1.
+
+13.1 Clocks and budgets
+-----------------------
+
+The following table gives the clocks and budgets of the grade. Ring ports
+and the shift mode are as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Fast grade
+   * - clk, functional mode
+     - 1.0 GHz (1,000 ps)
+     - 1.2 GHz (833 ps)
+   * - ref_* budget
+     - 350 ps
+     - 292 ps
+   * - org_*, cmd_* budget
+     - 450 ps
+     - 375 ps
+   * - res_* budget
+     - 550 ps
+     - 459 ps
+   * - scan_in[0] to [6], scan_out[0] to [6] in func
+     - 450 ps, 550 ps
+     - 375 ps, 459 ps
+   * - scan_in[7], scan_out[7] in func (ring_clk)
+     - 450 ps, 550 ps
+     - 4.5 ns, 5.5 ns
+   * - bounds of the crossings and resets
+     - 1,000 ps
+     - 833 ps
+
+Each budget is its share of the period rounded up to a whole ps. The
+constraint files are those of release 1.1 and read the period from
+CLK_PERIOD_PS. The plain hand-off files give the figures as numbers.
+
+13.2 Clock tree and timing views
+--------------------------------
+
+The following table gives the insertion delay of the grade's tree, from the
+clock report of its routed design, and the limits of its timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay, SS (ps)
+     - Insertion delay, FF (ps)
+     - Minimum period, SS (ps)
+     - Largest minimum pulse width, SS (ps)
+   * - clk
+     - 198.0 to 252.6
+     - 115.9 to 150.3
+     - 811.7
+     - 128.1
+   * - ring_clk
+     - 115.8 to 144.5
+     - 66.8 to 81.1
+     - 676.4
+     - 72.2
+
+The following table gives the worst slack of the read-back check of the
+grade's hand-off set, with common-path credit. The source side gives the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - +21.3
+     - +34.3
+   * - func
+     - TT
+     - +126.2
+     - +22.2
+   * - func
+     - FF
+     - +167.2
+     - +12.8
+   * - shift
+     - SS
+     - +668.7
+     - +34.3
+   * - shift
+     - TT
+     - +727.2
+     - +22.2
+   * - shift
+     - FF
+     - +756.4
+     - +12.8
+
+13.3 Grid
+---------
+
+The grade has no M8 straps. M8 holds only the landing pads of the via
+stacks, and every rail reaches M9 at every strap of its net. The M9 straps,
+which are the supply pins, are those of release 1.1 (section 7.2), and the
+parent must land on every one of them, as for release 1.1.

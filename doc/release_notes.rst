@@ -2,7 +2,91 @@
 Citrine-IBC release notes
 ==============================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is the fast grade of Citrine-IBC: the RTL of release 1.1
+(commit 9cf9b59) and its locked testbench at a core clock of 1.2 GHz
+(833 ps), on the outline, banks and pins of release 1.1, so that it drops
+into the same slot. Its layout is the one that run r14 signed off, and the
+release run r15 applied the release bars to it with the locked limits and
+testbench compared (``runs/r13_fast_grade.rst``). It is built with
+``GRADE=fast`` (``make signoff GRADE=fast THREADS=8``, ``make handoff
+GRADE=fast``), and the README names its commit. Release 1.1 stays as it
+was, and every target without ``GRADE`` still builds it. The hand-off set is
+that of release 1.1, written into ``build/fast/handoff``.
+
+1.1 Changes from release 1.1
+----------------------------
+
+- clk runs at 833 ps in the functional mode. The port budgets keep their
+  shares of the period: 292 ps on ref_*, 375 ps on org_* and cmd_*, 459 ps
+  on res_*, each rounded up to a whole ps. Ring ports, ring_clk and the
+  shift mode are unchanged.
+- The constraint files read the period from CLK_PERIOD_PS, and release 1.1
+  reads the same files without it.
+- Synthesis runs at high effort for the grade and gives the crossing bounds
+  by hierarchical name.
+- The grid has no M8 straps, so every rail reaches M9 at every strap of its
+  net. The M9 straps, the supply pins, are those of release 1.1.
+- A hold round after detailed routing restores the repair's 10 ps margin on
+  the extracted routes.
+- Every signal pin is placed where release 1.1 has it, and the sign-off
+  target compares the routed pins with release 1.1.
+- The grade has its own sign-off configuration and limits file, and a
+  design description with clk and the workload run at 833 ps.
+
+1.2 Figures
+-----------
+
+The following table gives the main figures of run r14 against those of
+release 1.1. The README, section 1, holds the full table of targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r11)
+     - Release 1.2 (r14)
+   * - core clock
+     - 1.0 GHz
+     - 1.2 GHz
+   * - setup slack at SS, functional mode
+     - +38.0 ps
+     - +26.6 ps
+   * - hold slack, worst mode and corner (FF)
+     - +8.2 ps
+     - +12.4 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 2.09% and 1.51%
+     - 1.30% and 1.17%
+   * - power of the workload at TT (estimate)
+     - 63.69 mW
+     - 75.82 mW
+   * - standard-cell instances, SLVT share
+     - 40,951, 5.37%
+     - 41,900, 8.07%
+   * - utilization of the free rows
+     - 52.2% of 11,909 um2
+     - 52.6% of 11,909 um2
+   * - hold repair cells
+     - 747
+     - 790
+   * - 8x8 candidates per 1,000 cycles (LANES = 4)
+     - 978
+     - 978
+
+1.3 Known limits
+----------------
+
+The limits of release 1.1 (section 2.3) apply, but for the drop. In
+addition, the grade's limits file is the project's and not in the locked
+set, the grade draws 1.19 times the current of release 1.1 from the
+parent's grid, which has no M8 lateral paths in the grade, and neither
+release carries spare cells for a metal-only fix (Citrine-IBC integration
+notes, sections 7.3, 12 and 13).
+
+2. Release 1.1
 ==============
 
 Release 1.1 is the same RTL (commit 9cf9b59) on a smaller L, 203.04 x
@@ -12,10 +96,10 @@ parent router can reach. Its layout is the one that run r11 signed off, and
 the release run r12 applied the release bars to it with the locked limits and
 testbench compared (``runs/r10_outline.rst``, ``runs/r12_release.rst``). The
 release is tagged ``v1.1``, and the README names its commit. The contents and
-the hand-off set are those of release 1.0 (sections 2.1 and 2.2), with the
+the hand-off set are those of release 1.0 (sections 3.1 and 3.2), with the
 additions below.
 
-1.1 Changes from release 1.0
+2.1 Changes from release 1.0
 ----------------------------
 
 - The outline shrinks from 205.632 x 128.52 um to 203.04 x 126.9 um, and its
@@ -34,7 +118,7 @@ additions below.
   abstract of release 1.0 fails that test.
 - The locked set now holds the testbench beside the limits.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The following table gives the main figures of run r11 against those of
@@ -74,17 +158,17 @@ release 1.0. The README, section 1, holds the full table of targets.
      - 978
      - 978
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
-The limits of release 1.0 (section 2.5) still apply, except that the
+The limits of release 1.0 (section 3.5) still apply, except that the
 overflow beside the crossbar is now 7 tracks after repair and the notch pins
 no longer stand back from their edges. In addition, the drop on VDD rose to
 2.09%, which leaves 0.91% of the 3% to the parent (Citrine-IBC integration
 notes, section 7.3), and the parent routing test approaches each pin only
 straight along its track.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the first hand-off of Citrine-IBC, the intra block copy search
@@ -96,7 +180,7 @@ layout and gave ``SIGNOFF PASS`` with 30 checks passed, the locked limits,
 the known faults and the record among them (``runs/r09_release.rst``). The
 release is tagged ``v1.0``, and the README names its commit.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The following table gives what the release holds.
@@ -125,7 +209,7 @@ The following table gives what the release holds.
    * - run table and run records
      - ``runs/``
 
-2.2 Hand-off set
+3.2 Hand-off set
 ----------------
 
 ``make handoff`` writes the hand-off set from the routed layout into
@@ -157,7 +241,7 @@ full.
    * - ``citrine_ibc_readback.txt``
      - worst slacks of the hand-off set timed alone, against the source
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The following table gives the main figures of run r08, which the release run
@@ -183,7 +267,7 @@ repeated. The README, section 1, holds the full table of targets.
    * - 8x8 candidates per 1,000 cycles (LANES = 4)
      - 978
 
-2.4 Changes since the first sign-off
+3.4 Changes since the first sign-off
 ------------------------------------
 
 The first full sign-off was run r07. Release 1.0 differs from it as follows.
@@ -201,7 +285,7 @@ The first full sign-off was run r07. Release 1.0 differs from it as follows.
   protocol models (``runs/faults.rst``).
 - The locked limits carry the outline as a goal (26,428 um2 at most).
 
-2.5 Known limits
+3.5 Known limits
 ----------------
 
 The following items stay open or qualify the figures. The README, section 3,

@@ -849,19 +849,19 @@ recorded with its class and figures and stays open.
   ``scripts/pin_positions.py`` writes from the routed DEF of run r11, and
   ``make check-pins`` and ``check-pins-final`` compare the placed and the
   routed pins with that file.
-- Grid: unchanged (section 12.4).
+- Grid: no M8 straps, and the M9 straps of release 1.1 (section 12.4).
 - Hold: the repair margin stays 10 ps. Repair works at global route, and
   detailed routing took up to 10 ps of that margin from input port paths
   (org_data[24] at +0.3 ps at FF in sign-off on a trial layout). The grade
   therefore repairs hold once more on the extracted detailed routes, to the
   same margin and without breaking setup, and routes the touched nets again
-  (``flow/post_route.tcl``): 113 cells on the trial, +12.4 ps at FF.
-- Scan enable: the flow's multicycle on scan_en
-  (section 6) counts clk cycles, and at 833 ps the two clocks share no edge
-  within reach of the timer, so the flow cuts the setup checks of scan_en
-  between the two clocks and keeps their hold checks, which the timer takes
-  at the common edge at time zero as shift does (constraints/func.sdc,
-  last block). Sign-off reads neither block.
+  (``flow/post_route.tcl``): 68 cells and +12.4 ps at FF in run r14.
+- Scan enable: the flow's multicycle on scan_en (section 6) counts clk
+  cycles, and at 833 ps the two clocks share no edge within reach of the
+  timer, so the flow cuts the setup checks of scan_en between the two
+  clocks and keeps their hold checks, which the timer takes at the common
+  edge at time zero as shift does (``constraints/func.sdc``, last block).
+  Sign-off reads neither block.
 
 Fall-back: if three different attempts (the threshold plan, the synthesis
 plan and the skew plan) leave a miss with every other target holding, the
@@ -953,6 +953,7 @@ The requirements give the 3% to the chip as a whole, so the share that the
 block leaves to the parent is stated for each grade in the integration
 notes (section 7.3). The grade draws about 1.19 times the current of
 release 1.1, so a parent grid that used its whole share of release 1.1 would
-drop that much more with the grade in the same slot. At about 1.25% and
-1.04% the grade leaves the parent about 1.75% on VDD (0.91% in release 1.1)
-and about 1.96% on VSS (1.49% in release 1.1).
+drop that much more with the grade in the same slot. The grade's signed-off
+layout (run r14) drops 1.30% on VDD and 1.17% on VSS at 75.82 mW, which
+leaves the parent 1.70% on VDD (0.91% in release 1.1) and 1.83% on VSS
+(1.49% in release 1.1).

@@ -159,3 +159,84 @@ fill) with its share of the free row area.
      - 2 (7 after repair)
      - 0 (deck passes)
      - 6,140 (52.2 with taps)
+   * - t5
+     - none (trial, section 2 of r13_fast_grade)
+     - GDS, sign-off timing
+     - +22.8 (833 ps)
+     - 0
+     - -32.5 (shift, FF, scan_en)
+     - not recorded
+     - 0
+     - not recorded
+   * - t6
+     - none (trial, sections 2 and 3 of r13_fast_grade)
+     - GDS, sign-off timing and power
+     - +18.1 (833 ps)
+     - 0
+     - +11.6 (FF)
+     - not recorded
+     - 0
+     - 52.4 with taps
+   * - t8
+     - none (trial, section 4 of r13_fast_grade)
+     - GDS, sign-off power and drop
+     - +12.9 (router, 833 ps)
+     - 0
+     - not run
+     - 2
+     - 0
+     - 52.8 with taps
+   * - t9
+     - none (trial, section 4 of r13_fast_grade)
+     - GDS, sign-off power and drop
+     - +16.7 (router, 833 ps)
+     - 0
+     - not run
+     - 2
+     - 0
+     - 52.4 with taps
+   * - t10
+     - none (trial, section 4 of r13_fast_grade)
+     - GDS, sign-off power and drop
+     - +16.4 (router, 833 ps)
+     - 0
+     - not run
+     - 1
+     - 0
+     - 52.5 with taps
+   * - t11
+     - none (trial, section 5 of r13_fast_grade)
+     - GDS, sign-off timing, routing, DRC and LVS
+     - +22.1 (833 ps)
+     - 0
+     - +0.3 (FF, org_data[24])
+     - 1
+     - 0 (deck passes)
+     - 52.5 with taps
+   * - r13
+     - 8475b5b
+     - GDS, sign-off (fast grade)
+     - +22.1 (833 ps)
+     - 0
+     - +0.3 (FF, org_data[24])
+     - 1
+     - 0 (deck passes)
+     - 6,182 (52.5 with taps)
+   * - t12
+     - none (trial, section 5 of r13_fast_grade, four threads)
+     - GDS, sign-off timing, routing, DRC and LVS
+     - +21.9 (833 ps)
+     - 0
+     - +12.4 (FF)
+     - 1
+     - 0 (deck passes)
+     - 52.6 with taps
+   * - r14
+     - 53bc545
+     - GDS, sign-off (fast grade)
+     - +26.6 (833 ps)
+     - 0
+     - +12.4 (FF)
+     - 6
+     - 0 (deck passes)
+     - 6,185 (52.6 with taps)
