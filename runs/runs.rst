@@ -240,3 +240,21 @@ fill) with its share of the free row area.
      - 6
      - 0 (deck passes)
      - 6,185 (52.6 with taps)
+   * - r15
+     - 400ef03
+     - GDS, release sign-off (fast grade)
+     - +26.6 (833 ps)
+     - 0
+     - +12.4 (FF)
+     - 6
+     - 0 (deck passes)
+     - 6,185 (52.6 with taps)
+   * - r16
+     - 9a2703c
+     - GDS, sign-off (release 1.1 repeated)
+     - +38.0
+     - 0
+     - +8.2 (FF)
+     - 2 (7 after repair)
+     - 0 (deck passes)
+     - 6,140 (52.2 with taps)
