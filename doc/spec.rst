@@ -430,32 +430,159 @@ Standard-cell rails are on M1 and M2 (0.018 um wide, one supply every
 0.54 um). Straps are on M8 (horizontal) and M9 (vertical) only, and via stacks
 join them to the rails and to the SRAMs' M4 supply pins. Signals route on M1 to
 M7. Static IR drop is at most 3% of the supply on each rail, with each SRAM
-counted at 3 mW on top of its Liberty power.
+counted at 3 mW on top of its Liberty power (3.6 mW in the fast grade,
+section 12). From release 1.3 the block keeps at most 1.5% on each rail in
+both grades, so that the parent keeps at least half.
 
-The strap pitch is estimated as follows and is checked against the measured
-power of the workload. Half of the 21 mV budget (3% of 0.7 V) is given to the
-rails and half to the straps and via stacks. From the wire resistances of the
-kit, the M1 and M2 rails in parallel have about 28 ohm/um. With an estimated
-30 mW of logic power spread over 14,040 um\ :sup:`2` of rows, each rail carries
-i = 1.65 uA/um. A rail fed at both ends by M9 via stacks a pitch P apart drops
-i r P\ :sup:`2` / 8, so P must stay under sqrt(8 x 10.5 mV / (i r)) = 42 um.
-The first grid therefore uses M9 straps at a 40 um pitch over the logic, plus
-one over each SRAM channel, with M8 straps at the same pitch. The 24 mW of the
-eight SRAMs enters through their own M4 pins from the channel straps and does
-not load the rails. These figures are estimates until the first IR analysis.
+9.1 Grid of release 1.3
+-----------------------
 
-Run r06 replaced that first grid with a VSS and a VDD strap in every 10.8 um
-on both M8 and M9 (``runs/r06_power_grid.rst``). Release 1.1 keeps the pitch,
-which left 1.44% of drop in run r08 against the 3% limit, and sets the
-offsets from the outline. A strap that crosses an inner core edge of the L
-is cut back to the lower arm, and the rail ends beside the notch, where the
-worst drop of release 1.0 lay, then lose their nearest stack. Each offset is
-therefore chosen so that the inner core edge falls in the middle of the
-3.8 um gap between two straps, which gives 4.86 um on M9 (edge at
-x = 100.44 um) and 4.59 um on M8 (edge at y = 62.37 um) for the outline of
-release 1.1, against 2.0 um on both in release 1.0. The read-bus band
-between bank 4 and the notch is crossed by four M9 straps (three in release
-1.0), whose stacks close part of the M4 and M6 tracks there.
+Both grades build the same grid (``flow/pdn.tcl``, ``flow/pdn_m8.tcl``).
+The following table gives its layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch of each net (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M8
+     - straps, each laid centred over a rail of its own net, on rails 15
+       (VDD) and 36 (VSS) of every 40 rows, wherever the rail segment has a
+       stack
+     - 0.36
+     - 10.8
+   * - M9
+     - straps over the whole core and the banks, block supply pins
+     - 1.6
+     - 10.8, VDD and VSS 5.4 apart, offset 4.86 from the core edge
+
+Every rail has a via stack up to M9 at every M9 strap of its net, at most
+four cuts wide at a cut pitch of 0.114 um, and each bank's M4 bars have the
+same stacks. An M8 strap is joined to its rail and to M9 by the rail's own
+stacks, which it covers. It is 0.36 um wide, so its edges stand 0.07 um
+from the M8 pads (0.04 um tall) of the stacks on the other net's rails
+0.27 um away, which is more than the deck's spacing of 0.043 um. No M8
+shape of one net therefore stands over a stack of the other. M8 stays off
+the bank rows, where the banks' own stacks to M9 stand at their M4 bars,
+and the M9 straps and supply pins, their offset and every signal pin are
+those of release 1.1.
+
+9.2 Cause of the drop in releases 1.1 and 1.2
+---------------------------------------------
+
+The drop is set by the rails and the stacks, because the sign-off analysis
+feeds the block over the whole length of every M9 strap pin. The following
+table gives the resistances of that analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Per unit
+   * - M1 rail, 0.018 um
+     - 1.268 ohm/sq
+     - 70.4 ohm/um
+   * - M2 rail, 0.018 um
+     - 0.832 ohm/sq
+     - 46.2 ohm/um
+   * - rail r, M1 and M2 in parallel
+     -
+     - 27.9 ohm/um
+   * - M8 strap, 0.36 um
+     - 0.401 ohm/sq
+     - 1.11 ohm/um
+   * - M9 strap, 1.6 um
+     - 0.401 ohm/sq
+     - 0.25 ohm/um
+   * - cuts V1 to V3, V4 and V5, V6 and V7, V8
+     - 17.2, 11.8, 8.2 and 6.3 ohm
+     - per cut
+   * - rail stack M2 to M9, four cuts a level
+     -
+     - about 20 ohm
+
+A stack carries the current of about one strap pitch of its rail, some
+12 uA at the mean density of the fast grade (1.1 uA/um), which drops
+0.25 mV in it. Between two stacks a pitch P apart a rail drops
+i r P\ :sup:`2` / 8 under an even load, 0.46 mV for P = 10.8 um. The drop is
+therefore set by single heavy loads, mostly clock buffers of 10 to 30 uA,
+on rails that are fed from far away, because a load at distance a from one
+stack and b from the other sees r a b / (a + b) of rail, and r a at a rail
+end fed from one side only.
+
+The worst points of the two released layouts follow that rule. The
+following table gives them (sign-off IR reports of r11 and r14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Rail
+     - Worst point
+     - Drop
+     - Nearest stacks on the rail
+   * - r11, release 1.1
+     - VDD
+     - clkbuf_leaf_49_clk, x = 37.75, y = 12.69 um
+     - 2.09%
+     - 22.14 and 54.54 um, the two between blocked by an M8 piece of the
+       grid of release 1.1 (226 ohm of rail)
+   * - r11, release 1.1
+     - VSS
+     - clkbuf_leaf_69_clk, x = 72.41, y = 47.52 um
+     - 1.51%
+     - 59.94 and 92.34 um, likewise
+   * - r14, release 1.2
+     - VDD
+     - clkbuf_leaf_94_clk, x = 122.04, y = 2.43 um
+     - 1.30%
+     - 130.14 um only, on a rail of the 12.2 um channel between banks 4
+       and 5 (8.8 um of rail fed from one side, 245 ohm)
+   * - r14, release 1.2
+     - VSS
+     - clkbuf_4_11_0_clk, x = 133.00, y = 3.78 um
+     - 1.17%
+     - 124.74 um only, in the same channel (8.3 um, 230 ohm)
+
+In release 1.1 each 1.6 um M8 piece covered six rails of both nets and
+blocked their stacks wherever it crossed an M9 strap, so the rails beneath
+were fed only every 32.4 um (finding DR-28). The fast grade of release 1.2
+built no M8 straps, so every rail was fed at every strap of its net, and
+the worst points moved to the channels between banks, whose rails meet
+one M9 strap of each net.
+
+9.3 Plan and expected drop
+--------------------------
+
+The grid of release 1.3 keeps the stack of every rail at every M9 strap of
+its net, as in release 1.2, and adds M8 straps that cannot block one. With
+the supply fed over every M9 strap, an M8 strap between two M9 straps of
+its net joins two points of equal voltage and carries almost no current,
+so the drop is expected to equal that of a grid without M8: about 1.3% and
+1.2% in the fast grade and less in the 1.0 GHz grade, whose logic draws
+0.83 times the current. The M8 straps carry current where the parent's
+feed lands unevenly, as the bump trial of ``runs/r06_power_grid.rst``
+(section 5) showed for the straps of release 1.1. The channel rails stay
+fed from one stack of each net, because the channels are 12.2 um wide and
+the M9 straps keep the pitch and offset of release 1.1. They leave about
+0.2% of margin in the fast grade. Each attempt is judged with the IR check
+of the sign-off command on a routed trial layout of each grade before any
+full sign-off run.
+
+The straps use M8 only along rails of their own net. A wider strap covers
+rails of both nets, and then blocks the stacks of the other net, the cause
+of DR-28. The strap width is therefore bounded by the other net's stack
+pads, 0.27 um from the rail centre, less the pad half height (0.02 um) and
+the deck's spacing, which leaves at most 0.41 um. A strap over a bank row
+would have to clear the banks' own stacks at every M4 bar of the other net
+(0.384 um apart), so the bank rows keep no M8.
 
 10. Restricted cell list
 ========================
