@@ -57,6 +57,12 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/taps.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/pdn_m8.tcl
+
+# M8 straps 0.36 um wide on rails 15 and 36 of every 40 rows (10.8 um)
+export M8_STRAP_WIDTH       = 0.36
+export M8_PITCH_ROWS        = 40
+export M8_FIRST_ROW         = 15
 
 # Rows stop 2 um short of every macro edge
 export MACRO_PLACE_HALO     = 2 2

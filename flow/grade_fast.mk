@@ -14,13 +14,6 @@ export CLK_PERIOD_PS = 833
 export UTILIZATION_BAND = 0.5 4.0
 PLACED_BAND = 6.0 4.0
 
-# No M8 straps. A rail under an M8 piece has no stack to M9 there, and the
-# worst drop points of release 1.1 and of the grade's first layouts lay on
-# rails whose stacks stood 32.4 um apart. With a stack at every M9 strap the
-# drop fell from 1.86% to 1.25% on VDD and from 1.65% to 1.04% on VSS at
-# 76 mW (specification section 12.4).
-export M8_GAP_EVERY = 0
-
 # A hold round on the detailed routes, because detailed routing took up to
 # 10 ps of the hold margin from input port paths (0.3 ps left at FF on a
 # trial layout, specification section 12.3)
