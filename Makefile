@@ -446,11 +446,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+include mk/gating.mk
+
 help:
 	@echo "targets: views synth audit-synth place layout picture handoff handoff-check check-floorplan audit-place"
-	@echo "         bench-all model signoff-function signoff-early signoff ci"
+	@echo "         bench-all model signoff-function signoff-early signoff ci gating-report"
 
 FORCE:
 
 .PHONY: views synth audit-synth place layout picture path-classes check-pins check-pins-final handoff handoff-check check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final scan-shift-final hold-classes check-constraints equiv-place check-floorplan audit-place signoff-lock \
-        signoff-function signoff-early ci help FORCE
+        signoff-function signoff-early ci gating-report help FORCE
