@@ -1,9 +1,10 @@
 # ============================================================================
-# equiv.tcl : prove a citrine_ibc netlist equal to the RTL
+# equiv.tcl : prove a citrine_ibc netlist equal to the RTL or a netlist
 # ============================================================================
 
 array set option {
   -netlist ""
+  -golden  ""
   -dir     build/verify/equiv
   -hints   ""
   -wall    1800
@@ -87,63 +88,88 @@ if {$scan eq "auto"} {
 # ----------------------------------------------------------------------------
 # Reference
 # ----------------------------------------------------------------------------
+# Without -golden the reference is the RTL as gatesyn reads it. With -golden
+# it is another netlist, compared register by register.
 set reference [file join $input_dir citrine_ibc_ref.v]
-set findings  [file join $input_dir ref.findings]
-set command [list {*}$option(-gatesyn) ref --top citrine_ibc --ignore-assertions]
-foreach library $libraries {
-  lappend command --lib $library
-}
-if {$scan} {
-  lappend command --remove-port scan_out
-}
-lappend command --findings $findings -o $reference {*}$sources
-if {[catch {exec {*}$command > [file join $work_dir ref.log] 2>@1}]} {
-  fail "reference not written, see [file join $work_dir ref.log]"
-}
-if {![file isfile $reference] || ![file isfile $reference.boxes]} {
-  fail "reference or its box list is missing"
-}
-
-set channel [open $findings r]
-set kinds [dict create]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^(\w+)\s} $line -> kind]} {
-    dict incr kinds $kind
+if {$option(-golden) eq ""} {
+  set findings  [file join $input_dir ref.findings]
+  set command [list {*}$option(-gatesyn) ref --top citrine_ibc --ignore-assertions]
+  foreach library $libraries {
+    lappend command --lib $library
   }
-}
-close $channel
-if {[dict exists $kinds stop]} {
-  fail "reference refused, see $findings"
-}
-foreach kind {undriven z latch full_case parallel_case} {
-  if {[dict exists $kinds $kind]} {
-    fail "reference has $kind findings, which the job does not allow for, see $findings"
+  if {$scan} {
+    lappend command --remove-port scan_out
+  }
+  lappend command --findings $findings -o $reference {*}$sources
+  if {[catch {exec {*}$command > [file join $work_dir ref.log] 2>@1}]} {
+    fail "reference not written, see [file join $work_dir ref.log]"
+  }
+  if {![file isfile $reference] || ![file isfile $reference.boxes]} {
+    fail "reference or its box list is missing"
+  }
+
+  set channel [open $findings r]
+  set kinds [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\w+)\s} $line -> kind]} {
+      dict incr kinds $kind
+    }
+  }
+  close $channel
+  if {[dict exists $kinds stop]} {
+    fail "reference refused, see $findings"
+  }
+  foreach kind {undriven z latch full_case parallel_case} {
+    if {[dict exists $kinds $kind]} {
+      fail "reference has $kind findings, which the job does not allow for, see $findings"
+    }
+  }
+} else {
+  if {![file isfile $option(-golden)]} {
+    fail "golden netlist '$option(-golden)' is missing"
   }
 }
 
 # ----------------------------------------------------------------------------
-# Netlist copy
+# Netlist copies
 # ----------------------------------------------------------------------------
 # The chains drive scan_out, which the RTL ties low, so the port is turned
-# into a plain wire in the copy and dropped from the reference.
-if {$scan} {
-  if {![regexp -indices {module\s+citrine_ibc\s*\(([^;]*)\);} $netlist_text -> header]} {
-    fail "no module header for citrine_ibc in $netlist"
+# into a plain wire in each netlist copy and dropped from the reference.
+proc scan_out_as_wire {text path} {
+  if {![regexp -indices {module\s+citrine_ibc\s*\(([^;]*)\);} $text -> header]} {
+    fail "no module header for citrine_ibc in $path"
   }
   lassign $header first last
-  set port_list [string range $netlist_text $first $last]
+  set port_list [string range $text $first $last]
   set trimmed [regsub {,\s*scan_out\M|\mscan_out\s*,} $port_list ""]
   if {$trimmed eq $port_list} {
-    fail "scan_out is not in the port list of $netlist"
+    fail "scan_out is not in the port list of $path"
   }
-  set netlist_text [string replace $netlist_text $first $last $trimmed]
-  if {[regsub -all {\moutput(\s+\[7:0\]\s+scan_out\s*;)} $netlist_text {wire\1} netlist_text] != 1} {
-    fail "scan_out is not declared once as an output in $netlist"
+  set text [string replace $text $first $last $trimmed]
+  if {[regsub -all {\moutput(\s+\[7:0\]\s+scan_out\s*;)} $text {wire\1} text] != 1} {
+    fail "scan_out is not declared once as an output in $path"
   }
+  return $text
+}
+
+if {$scan} {
+  set netlist_text [scan_out_as_wire $netlist_text $netlist]
 }
 set channel [open [file join $input_dir citrine_ibc.v] w]
 puts -nonewline $channel $netlist_text
 close $channel
+
+if {$option(-golden) ne ""} {
+  set channel [open $option(-golden) r]
+  set golden_text [read $channel]
+  close $channel
+  if {$scan} {
+    set golden_text [scan_out_as_wire $golden_text $option(-golden)]
+  }
+  set channel [open $reference w]
+  puts -nonewline $channel $golden_text
+  close $channel
+}
 
 # ----------------------------------------------------------------------------
 # Job
@@ -164,7 +190,8 @@ set quoted {}
 foreach library $libraries {
   lappend quoted '$library'
 }
-set channel [open [file join [file dirname [info script]] citrine_ibc.yaml.in] r]
+set template_name [expr {$option(-golden) eq "" ? "citrine_ibc.yaml.in" : "citrine_ibc_paired.yaml.in"}]
+set channel [open [file join [file dirname [info script]] $template_name] r]
 set template [read $channel]
 close $channel
 set job [string map [list \
@@ -197,12 +224,35 @@ set seconds [expr {[clock seconds] - $start}]
 
 set channel [open $output r]
 set verdict ""
+set suspects {}
 foreach line [split [read $channel] \n] {
   if {[regexp {Verdict: (.*)$} $line -> text]} {
     set verdict $text
   }
+  if {[regexp {diagnosis: suspect: (\S+) } $line -> name]} {
+    lappend suspects $name
+  }
 }
 close $channel
+
+# Compare points and, where the registers pair but some differ, how many
+package require json
+set points {}
+set failing 0
+set report_path [file join $work_dir report.json]
+if {[file isfile $report_path]} {
+  set channel [open $report_path r]
+  set report [json::json2dict [read $channel]]
+  close $channel
+  foreach design [dict get $report designs] {
+    if {[dict get $design role] eq "golden" && [dict exists $design compare_points collected]} {
+      set points [dict get $design compare_points collected]
+    }
+  }
+  if {[dict exists $report diagnosis failing_found]} {
+    set failing [dict get $report diagnosis failing_found]
+  }
+}
 
 # Only cells without pins may be dropped, which after placement are the taps
 set physical [regexp -all -line {^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s} $netlist_text]
@@ -214,6 +264,7 @@ puts "scan     [expr {$scan ? {scan_en held at 0, scan_out dropped} : {none}}]"
 puts "time     $seconds s"
 puts "exit     $status"
 puts "dropped  $dropped cells, $physical of them without logic"
+puts "points   [expr {$points eq {} ? {not reported} : $points}]"
 puts "verdict  $verdict"
 
 # The outcome in plain words, for scripts outside this folder
@@ -222,8 +273,20 @@ set outcome [expr {[dict exists $outcomes $status] ? [dict get $outcomes $status
 if {$status == 0 && $dropped != $physical} {
   set outcome "cells dropped"
 }
+
+# Register by register, a difference at paired registers ends as no answer,
+# because eqcheck then claims one only with a run from power-up that shows
+# it. The values that part the registers are in its report.
+if {$status == 2 && $option(-golden) ne "" && $failing > 0} {
+  set outcome "registers differ"
+  puts "differ   $failing register inputs"
+  puts "suspects [join $suspects {, }]"
+}
 set channel [open [file join $work_dir outcome.txt] w]
 puts $channel $outcome
+close $channel
+set channel [open [file join $work_dir suspects.txt] w]
+puts $channel [join $suspects \n]
 close $channel
 if {$status != 0 || ![string match "EQUIVALENT (exit 0)*" $verdict]} {
   fail "see $output"
