@@ -11,6 +11,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 
 class GatingError(Exception):
@@ -237,7 +238,7 @@ def read_netlist(path, cells):
     if len(modules) != 1:
         raise GatingError("%s holds %d modules, a flat netlist has one" % (path, len(modules)))
     body = text[text.index(");") + 2:text.rindex("endmodule")]
-    for number, statement in enumerate(body.split(";")):
+    for statement in body.split(";"):
         if not statement.strip():
             continue
         match = DECLARATION.match(statement)
@@ -264,12 +265,12 @@ def read_netlist(path, cells):
                 pins[pin] = plain(net)
         cell = cells.get(cell_name)
         netlist.instances[instance] = (cell_name, pins)
-        if cell is None:
-            continue
         for pin, net in pins.items():
             if isinstance(net, list):
                 continue
-            if pin in cell.outputs:
+            # A macro's scalar pins (clock and strobes) count as loads, and
+            # its bus outputs are left without a driver.
+            if cell is not None and pin in cell.outputs:
                 netlist.driver[net] = (instance, pin)
             else:
                 netlist.loads[net].append((instance, pin))
@@ -1077,8 +1078,6 @@ def report(arguments):
 
     # Clock cells are shared out by the sinks below them, and cells outside
     # a unit go to the unit of their loads.
-    sink_units = {}
-
     def sinks_below(net, seen):
         found = collections.Counter()
         if net in seen:
@@ -1153,7 +1152,6 @@ def report(arguments):
     if arguments.limits:
         if not os.path.isfile(arguments.limits):
             raise GatingError("limits file %s is missing" % arguments.limits)
-        import tomllib
         with open(arguments.limits, "rb") as handle:
             try:
                 limits = tomllib.load(handle)
