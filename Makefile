@@ -342,7 +342,7 @@ signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 # The sign-off command judges the routed design; the project's own scripts
 # cover what it does not measure. Every step runs, and the target fails if
 # any of them failed.
-SIGNOFF_STEPS := signoff-full audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final \
+SIGNOFF_STEPS := signoff-full equiv-final audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final \
                  $(if $(GRADE),check-pins-final)
 
 # SIGNOFF_ARGS passes --record or --release to the full run.
