@@ -106,6 +106,27 @@ scan-shift: $(VT_WRAPPERS)
 	$(call SCAN_RUN,$(SCAN_DIR),$(SCAN_NETLIST),$(SCAN_CHAINS))
 
 # ----------------------------------------------------------------------------
+# Equivalence of the routed netlist
+# ----------------------------------------------------------------------------
+# The routed netlist is proven equal to the RTL on every compare point, and
+# to the synthesized netlist register by register. A copy with one cell of
+# lane 0's adder tree inverted must part from the synthesized netlist at that
+# lane's registers, with the changed cell among the suspects.
+EQUIV_FINAL_DIR ?= $(VERIFY_DIR)/equiv_final
+ROUTED_NETLIST  := $(FLOW_RESULTS)/6_final.v
+
+equiv-final: $(FLOW_RESULTS)/6_final.def $(SYNTH_NETLIST)
+	$(call EQUIV_RUN,$(ROUTED_NETLIST),$(EQUIV_FINAL_DIR)/rtl)
+	$(call EQUIV_PAIRED,$(SYNTH_NETLIST),$(ROUTED_NETLIST),$(EQUIV_FINAL_DIR)/synthesis)
+	mkdir -p $(EQUIV_FINAL_DIR)/case
+	python3 tests/cases/equiv_lane_adder.py $(ROUTED_NETLIST) $(EQUIV_FINAL_DIR)/case/lane_adder.v \
+	  > $(EQUIV_FINAL_DIR)/case/changed.txt
+	! { $(call EQUIV_PAIRED,$(SYNTH_NETLIST),$(EQUIV_FINAL_DIR)/case/lane_adder.v,$(EQUIV_FINAL_DIR)/case/proof); }
+	grep -qx "registers differ" $(EQUIV_FINAL_DIR)/case/proof/outcome.txt
+	grep -qxF "$$(cut -d: -f1 $(EQUIV_FINAL_DIR)/case/changed.txt | sed 's/^\\//')" $(EQUIV_FINAL_DIR)/case/proof/suspects.txt
+	@echo "equiv-final: routed netlist equal to the RTL and to the synthesized netlist; the lane adder case parted at $$(cut -d: -f1 $(EQUIV_FINAL_DIR)/case/changed.txt)"
+
+# ----------------------------------------------------------------------------
 # Kept bad inputs
 # ----------------------------------------------------------------------------
 # Each check is run on its bad input from tests/cases and must fail there,
@@ -124,4 +145,4 @@ verify-cases: $(SYNTH_NETLIST) $(VT_WRAPPERS)
 	grep -q 'SCAN FAIL: 1 of 8 chains' $(CASES_DIR)/scan/scan_shift.log
 	@echo "verify-cases: 3 bad inputs, each failed as expected"
 
-.PHONY: reset-xcheck scan-shift verify-cases
+.PHONY: reset-xcheck scan-shift verify-cases equiv-final
