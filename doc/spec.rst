@@ -766,6 +766,55 @@ Scan shift through every chain, a four-state simulation in which no control
 output is unknown after reset, and the floorplan and scan checks are the
 project's own scripts. Every other check is run by the sign-off command.
 
+11.4 Equivalence
+----------------
+
+The routed netlist of each grade is proven equal to the RTL by two proofs,
+both run by ``make equiv-final`` as a step of ``make signoff``. A proof
+passes only when the checker ends with exit 0 and its proof certificate is
+accepted; an undecided or timed-out proof fails the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Golden
+     - Claim
+     - Compare points
+   * - RTL to routed netlist
+     - the RTL as the equivalence checker's front end reads it
+     - every power-up state of the netlist acts as one of the RTL,
+       registers free (merged or dropped registers allowed)
+     - every output, every bank pin and every register input that both
+       keep (787 in the fast grade's r14 layout)
+   * - synthesized to routed netlist
+     - the synthesized netlist of the same grade
+     - register by register, each routed flop the same or the complement
+       of its synthesized partner
+     - 17,057 (85 outputs, 16,372 register inputs, 600 bank pins)
+
+No compare point rests on simulation. In both proofs scan_en is held at 0
+and scan_out is dropped, because the chains exist only in the routed
+netlist. The scan path is covered by the scan shift simulation. Clock
+gates are compared as cells, and glitches on clocks and resets are not
+looked for, since the block has two clocks. The crossing check of the
+sign-off command covers the crossings.
+
+A routed netlist with one cell of lane 0's SATD adder tree inverted (an
+XOR2 that feeds a full adder made an XNOR2, ``tests/cases/equiv_lane_adder.py``)
+must fail the step. The register-by-register proof then reports the
+partial-sum register inputs of lane 0 that differ and the changed cell as a
+suspect. It ends without a verdict of its own (no answer), because the
+checker claims a difference only with a run from power-up that reaches a
+port, and a lane sum reaches the result port only after a whole search.
+The proof from the RTL gave no answer on that netlist either, after 9
+minutes, and after 20 minutes with both resets named. The step requires
+the differing registers and the suspect.
+
+The sign-off command's own equivalence check remains as it is. It leaves
+116 of 25,422 compare points to random simulation, and that note stays in
+its report.
+
 12. Fast grade
 ==============
 
