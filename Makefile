@@ -343,7 +343,7 @@ signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 # cover what it does not measure. Every step runs, and the target fails if
 # any of them failed.
 SIGNOFF_STEPS := signoff-full equiv-final audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final \
-                 $(if $(GRADE),check-pins-final)
+                 $(if $(GRADE),check-pins-final) gating-report
 
 # SIGNOFF_ARGS passes --record or --release to the full run.
 SIGNOFF_ARGS ?=
