@@ -148,15 +148,27 @@ FINAL_BAND := $(if $(GRADE),--band $(UTILIZATION_BAND))
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk --band $(PLACED_BAND)
 
-# A grade keeps the signal pins of release 1.1 (PIN_POSITIONS in its file),
-# on the placed and on the routed design.
+# Every grade keeps the signal pins and the M9 supply pins of release 1.1.
+# A grade's flow places the signal pins from PIN_POSITIONS; the 1.0 GHz flow
+# places its own, which are compared with the same list.
+PINS_RELEASE_1_1   := flow/pins_release_1_1.tcl
+SUPPLY_RELEASE_1_1 := flow/supply_pins_release_1_1.txt
+
 check-pins: $(FLOW_RESULTS)/3_place.def
-	@test -n "$(PIN_POSITIONS)" || { echo "check-pins: GRADE names no pin positions"; exit 1; }
-	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/3_place.def --compare $(PIN_POSITIONS)
+	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/3_place.def --compare $(PINS_RELEASE_1_1) \
+	  --supply $(SUPPLY_RELEASE_1_1)
 
 check-pins-final: $(FLOW_RESULTS)/6_final.def
-	@test -n "$(PIN_POSITIONS)" || { echo "check-pins-final: GRADE names no pin positions"; exit 1; }
-	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/6_final.def --compare $(PIN_POSITIONS)
+	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/6_final.def --compare $(PINS_RELEASE_1_1) \
+	  --supply $(SUPPLY_RELEASE_1_1)
+	@python3 tests/cases/pins_supply_moved.py $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/pins_supply_moved.def
+	@if python3 scripts/pin_positions.py --def $(FLOW_WORK)/pins_supply_moved.def --compare $(PINS_RELEASE_1_1) \
+	     --supply $(SUPPLY_RELEASE_1_1) > $(FLOW_WORK)/pins_supply_case.log 2>&1 \
+	   || ! grep -q '^FAIL pin_positions  1 supply shapes missing and 1 added' $(FLOW_WORK)/pins_supply_case.log; then \
+	  echo "check-pins-final: a moved M9 supply shape was not found"; cat $(FLOW_WORK)/pins_supply_case.log; exit 1; \
+	fi
+	@rm -f $(FLOW_WORK)/pins_supply_moved.def
+	@echo "check-pins-final: the routed DEF with one M9 supply shape moved failed, as expected"
 
 # Each of the project's own layout checks must fail on its bad input.
 check-cases: $(VIEWS_DONE)
@@ -343,7 +355,7 @@ signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 # cover what it does not measure. Every step runs, and the target fails if
 # any of them failed.
 SIGNOFF_STEPS := signoff-full equiv-final audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final \
-                 $(if $(GRADE),check-pins-final) gating-report
+                 check-pins-final gating-report
 
 # SIGNOFF_ARGS passes --record or --release to the full run.
 SIGNOFF_ARGS ?=
@@ -417,7 +429,7 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := place signoff-function check-constraints check-floorplan audit-place equiv-place check-cases verify-cases signoff-early
+CI_STEPS := place signoff-function check-constraints check-floorplan check-pins audit-place equiv-place check-cases verify-cases signoff-early
 
 # The fast grade through placement: synthesis, the placed-design checks, the
 # equivalence proof and the early sign-off run (about 3 minutes). Its

@@ -3,14 +3,16 @@
 # pin_positions.py : signal pin positions of a routed design
 # ============================================================================
 """Write the signal pins of a DEF as place_pin commands, or compare a DEF
-with such a file.
+with such a file. The supply pins are written and compared as a list of
+shapes.
 
-    pin_positions.py --def DEF --write FILE.tcl [--source TEXT]
-    pin_positions.py --def DEF --compare FILE.tcl
+    pin_positions.py --def DEF --write FILE.tcl [--supply-write FILE] [--source TEXT]
+    pin_positions.py --def DEF --compare FILE.tcl [--supply FILE]
 
-A speed grade keeps the pins of release 1.1, so that it drops into the same
-slot: its flow places them from the written file, and the comparison fails
-on any pin that is missing, added, moved, resized or on another layer.
+Every grade keeps the pins of release 1.1, so that it drops into the same
+slot: a grade's flow places them from the written file, and the comparison
+fails on any pin or supply shape that is missing, added, moved, resized or
+on another layer.
 """
 
 import argparse
@@ -50,6 +52,68 @@ def read_def_pins(path):
     return pins
 
 
+def read_def_supply(path):
+    text = open(path).read()
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        sys.exit("pin_positions: %s has no PINS section" % path)
+    shapes = []
+    for entry in section.group(1).split(";"):
+        entry = " ".join(entry.split())
+        if not entry.startswith("- "):
+            continue
+        if "+ USE POWER" not in entry and "+ USE GROUND" not in entry:
+            continue
+        net = re.search(r"\+ NET (\S+)", entry)
+        ports = entry.split("+ PORT")[1:] if "+ PORT" in entry else [entry]
+        for port in ports:
+            layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not net or not layers or not place or place.group(4) != "N":
+                sys.exit("pin_positions: cannot read supply pin %s in %s" % (entry.split()[1], path))
+            x, y = int(place.group(2)), int(place.group(3))
+            for layer_name, x0, y0, x1, y1 in layers:
+                shapes.append((net.group(1), layer_name,
+                               round((x + int(x0)) / DBU, 3), round((y + int(y0)) / DBU, 3),
+                               round((x + int(x1)) / DBU, 3), round((y + int(y1)) / DBU, 3)))
+    if not shapes:
+        sys.exit("pin_positions: no supply pin in %s" % path)
+    return sorted(shapes)
+
+
+def read_supply_list(path):
+    shapes = []
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            sys.exit("pin_positions: %s line %d is not a supply shape" % (path, number))
+        shapes.append((fields[0], fields[1]) + tuple(round(float(v), 3) for v in fields[2:]))
+    if not shapes:
+        sys.exit("pin_positions: no supply shape in %s" % path)
+    return sorted(shapes)
+
+
+def compare_supply(shapes, path):
+    wanted = read_supply_list(path)
+    missing = sorted(set(wanted) - set(shapes))
+    added = sorted(set(shapes) - set(wanted))
+    if len(set(shapes)) != len(shapes) or len(set(wanted)) != len(wanted):
+        sys.exit("pin_positions: a supply shape stands twice")
+    if missing or added:
+        first = ("missing %s" % (missing[0],)) if missing else ("not in the list %s" % (added[0],))
+        print("FAIL pin_positions  %d supply shapes missing and %d added against %s, first %s"
+              % (len(missing), len(added), path, first))
+        return False
+    nets = sorted(set(shape[0] for shape in shapes))
+    layers = sorted(set(shape[1] for shape in shapes))
+    print("PASS pin_positions  %d supply shapes (%s on %s) as in %s"
+          % (len(shapes), " ".join(nets), " ".join(layers), path))
+    return True
+
+
 def command(name, pin):
     layer, x, y, width, height = pin
     return "place_pin -pin_name {%s} -layer %s -location {%.3f %.3f} -pin_size {%.3f %.3f}" % (
@@ -79,12 +143,26 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--write")
     parser.add_argument("--compare")
+    parser.add_argument("--supply")
+    parser.add_argument("--supply-write")
     parser.add_argument("--source", default="")
     args = parser.parse_args()
     if bool(args.write) == bool(args.compare):
         sys.exit("pin_positions: give one of --write and --compare")
 
     pins = read_def_pins(args.def_path)
+    if args.write and args.supply_write:
+        shapes = read_def_supply(args.def_path)
+        with open(args.supply_write, "w") as handle:
+            handle.write("# " + "=" * 76 + "\n")
+            handle.write("# %s : supply pin shapes of release 1.1\n" % args.supply_write.split("/")[-1])
+            handle.write("# " + "=" * 76 + "\n")
+            handle.write("# Generated by scripts/pin_positions.py from %s.\n"
+                         % (args.source or args.def_path))
+            handle.write("# net layer x0 y0 x1 y1 (um)\n")
+            for shape in shapes:
+                handle.write("%s %s %.3f %.3f %.3f %.3f\n" % shape)
+        print("pin_positions: %d supply shapes written to %s" % (len(shapes), args.supply_write))
     if args.write:
         with open(args.write, "w") as handle:
             handle.write("# " + "=" * 76 + "\n")
@@ -107,11 +185,14 @@ def main():
         elif any(abs(a - b) > 0.0005 if isinstance(a, float) else a != b
                  for a, b in zip(pins[name], wanted[name])):
             faults.append("%s at %s, wanted %s" % (name, pins[name], wanted[name]))
+    supply_ok = compare_supply(read_def_supply(args.def_path), args.supply) if args.supply else True
     if faults:
         print("FAIL pin_positions  %d of %d pins differ from %s, first %s"
               % (len(faults), len(wanted), args.compare, faults[0]))
         sys.exit(1)
     print("PASS pin_positions  %d signal pins as in %s" % (len(pins), args.compare))
+    if not supply_ok:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
