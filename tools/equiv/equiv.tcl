@@ -288,8 +288,71 @@ close $channel
 set channel [open [file join $work_dir suspects.txt] w]
 puts $channel [join $suspects \n]
 close $channel
+# Register inputs that part, with the values of each design
+set channel [open [file join $work_dir differ.txt] w]
+if {[file isfile $report_path] && [dict exists $report diagnosis failing]} {
+  foreach point [dict get $report diagnosis failing] {
+    puts $channel "[dict get $point golden] [join [dict get $point values] { }]"
+  }
+}
+close $channel
+
 if {$status != 0 || ![string match "EQUIVALENT (exit 0)*" $verdict]} {
   fail "see $output"
+}
+
+# Every assumption that the pass line names must be one that the job asked
+# for. Clauses part at semicolons outside parentheses.
+set clauses {}
+set depth 0
+set clause ""
+set text [string map {", assuming " "; " "assuming " ""} [regsub {^EQUIVALENT \(exit 0\): } $verdict ""]]
+foreach char [split $text ""] {
+  if {$char eq "("} { incr depth }
+  if {$char eq ")"} { incr depth -1 }
+  if {$char eq ";" && $depth == 0} {
+    lappend clauses [string trim $clause]
+    set clause ""
+  } else {
+    append clause $char
+  }
+}
+lappend clauses [string trim $clause]
+
+set boxes {^boxes, compared at their pins alone: 8$}
+set constants {^inputs held at constants: scan_en=0$}
+if {$option(-golden) eq ""} {
+  set certificate {^the Lean checker accepted the certificate of mode replace, with registers free \(not paired one to one\)$}
+  set allowed [list $certificate $constants $boxes \
+    {^the golden powers up in whatever state serves$} \
+    {^control_rule: off \(glitches on clocks and resets are not looked for\)$}]
+} else {
+  set certificate {^the Lean checker accepted the certificate of mode strict, register by register$}
+  set allowed [list $certificate $constants $boxes \
+    {^control_rule: off \(glitches on clocks and resets that the candidate adds are not looked for\)$} \
+    {^polarity: either \(a register may hold the complement of its partner, from power-up on\)$} \
+    {^the controls of both designs are plain \(}]
+}
+if {![regexp $certificate [lindex $clauses 0]]} {
+  fail "the pass line names no accepted certificate of the expected mode: [lindex $clauses 0]"
+}
+foreach clause $clauses {
+  set known 0
+  foreach pattern $allowed {
+    if {[regexp $pattern $clause]} {
+      set known 1
+    }
+  }
+  if {!$known} {
+    fail "the pass line names an assumption that the job did not ask for: $clause"
+  }
+  puts "assumes  $clause"
+}
+if {$scan != [expr {[lsearch -regexp $clauses $constants] >= 0}]} {
+  fail "the pass line and the netlist disagree on scan_en held at 0"
+}
+if {[lsearch -regexp $clauses $boxes] < 0} {
+  fail "the pass line does not name the eight banks as boxes"
 }
 if {$dropped != $physical} {
   fail "the proof dropped $dropped cells of the netlist, but it holds $physical taps, fillers and decaps"
