@@ -170,6 +170,23 @@ check-pins-final: $(FLOW_RESULTS)/6_final.def
 	@rm -f $(FLOW_WORK)/pins_supply_moved.def
 	@echo "check-pins-final: the routed DEF with one M9 supply shape moved failed, as expected"
 
+# Every rail reaches M9 through a stack at every M9 strap of its net. The
+# same DEF with one stack removed must fail.
+# $(call RAIL_FEEDS,DEF)
+RAIL_FEEDS = python3 scripts/rail_feeds.py --def $(1) && \
+  sed '0,/NEW M2 0 + SHAPE STRIPE ( [0-9]* [0-9]* ) VIA23/{/NEW M2 0 + SHAPE STRIPE ( [0-9]* [0-9]* ) VIA23/d}' $(1) \
+    > $(FLOW_WORK)/rail_feeds_case.def && \
+  { ! python3 scripts/rail_feeds.py --def $(FLOW_WORK)/rail_feeds_case.def > $(FLOW_WORK)/rail_feeds_case.log 2>&1; } && \
+  grep -q '^FAIL rail_feeds  1 of ' $(FLOW_WORK)/rail_feeds_case.log && \
+  rm -f $(FLOW_WORK)/rail_feeds_case.def && \
+  echo "rail feeds: the DEF with one stack removed failed, as expected"
+
+check-grid: $(FLOW_RESULTS)/3_place.def
+	@$(call RAIL_FEEDS,$(FLOW_RESULTS)/3_place.def)
+
+check-grid-final: $(FLOW_RESULTS)/6_final.def
+	@$(call RAIL_FEEDS,$(FLOW_RESULTS)/6_final.def)
+
 # Each of the project's own layout checks must fail on its bad input.
 check-cases: $(VIEWS_DONE)
 	@for case in tests/cases/floorplan_*.def; do \
@@ -355,7 +372,7 @@ signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 # cover what it does not measure. Every step runs, and the target fails if
 # any of them failed.
 SIGNOFF_STEPS := signoff-full equiv-final audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final \
-                 check-pins-final gating-report
+                 check-pins-final check-grid-final gating-report
 
 # SIGNOFF_ARGS passes --record or --release to the full run.
 SIGNOFF_ARGS ?=
@@ -429,7 +446,7 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := place signoff-function check-constraints check-floorplan check-pins audit-place equiv-place check-cases verify-cases signoff-early
+CI_STEPS := place signoff-function check-constraints check-floorplan check-pins check-grid audit-place equiv-place check-cases verify-cases signoff-early
 
 # The fast grade through placement: synthesis, the placed-design checks, the
 # equivalence proof and the early sign-off run (about 3 minutes). Its
@@ -466,5 +483,5 @@ help:
 
 FORCE:
 
-.PHONY: views synth audit-synth place layout picture path-classes check-pins check-pins-final handoff handoff-check check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final scan-shift-final hold-classes check-constraints equiv-place check-floorplan audit-place signoff-lock \
+.PHONY: views synth audit-synth place layout picture path-classes check-pins check-pins-final check-grid check-grid-final handoff handoff-check check-cases signoff signoff-full audit-final check-floorplan-final reset-xcheck-final scan-shift-final hold-classes check-constraints equiv-place check-floorplan audit-place signoff-lock \
         signoff-function signoff-early ci gating-report help FORCE

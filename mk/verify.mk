@@ -108,23 +108,35 @@ scan-shift: $(VT_WRAPPERS)
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist
 # ----------------------------------------------------------------------------
-# The routed netlist is proven equal to the RTL on every compare point, and
-# to the synthesized netlist register by register. A copy with one cell of
-# lane 0's adder tree inverted must part from the synthesized netlist at that
-# lane's registers, with the changed cell among the suspects.
+# The routed netlist is proven equal to the RTL on every compare point. The
+# synthesized netlist is proven equal to the RTL as well, and the routed one
+# to it register by register, which is a second chain. Two bad copies of the
+# routed netlist must fail: with cmd_ready and org_ready crossed, the RTL
+# proof must find it different, and with one cell of lane 0's adder tree
+# inverted, the register proof must part it from the synthesized netlist at
+# lane 0's partial sums alone, with the changed cell among the suspects.
 EQUIV_FINAL_DIR ?= $(VERIFY_DIR)/equiv_final
 ROUTED_NETLIST  := $(FLOW_RESULTS)/6_final.v
+LANE_PARTIALS   := ^u_rate\.g_lane\[0\]\.u_lane\.partial\[
 
 equiv-final: $(FLOW_RESULTS)/6_final.def $(SYNTH_NETLIST)
 	$(call EQUIV_RUN,$(ROUTED_NETLIST),$(EQUIV_FINAL_DIR)/rtl)
+	$(call EQUIV_RUN,$(SYNTH_NETLIST),$(EQUIV_FINAL_DIR)/synthesis_rtl)
 	$(call EQUIV_PAIRED,$(SYNTH_NETLIST),$(ROUTED_NETLIST),$(EQUIV_FINAL_DIR)/synthesis)
 	mkdir -p $(EQUIV_FINAL_DIR)/case
+	sed -f tests/cases/equiv_swapped_ready.sed $(ROUTED_NETLIST) > $(EQUIV_FINAL_DIR)/case/swapped_ready.v
+	! cmp -s $(ROUTED_NETLIST) $(EQUIV_FINAL_DIR)/case/swapped_ready.v
+	! { $(call EQUIV_RUN,$(EQUIV_FINAL_DIR)/case/swapped_ready.v,$(EQUIV_FINAL_DIR)/case/ready); }
+	grep -qx different $(EQUIV_FINAL_DIR)/case/ready/outcome.txt
 	python3 tests/cases/equiv_lane_adder.py $(ROUTED_NETLIST) $(EQUIV_FINAL_DIR)/case/lane_adder.v \
 	  > $(EQUIV_FINAL_DIR)/case/changed.txt
 	! { $(call EQUIV_PAIRED,$(SYNTH_NETLIST),$(EQUIV_FINAL_DIR)/case/lane_adder.v,$(EQUIV_FINAL_DIR)/case/proof); }
 	grep -qx "registers differ" $(EQUIV_FINAL_DIR)/case/proof/outcome.txt
 	grep -qxF "$$(cut -d: -f1 $(EQUIV_FINAL_DIR)/case/changed.txt | sed 's/^\\//')" $(EQUIV_FINAL_DIR)/case/proof/suspects.txt
-	@echo "equiv-final: routed netlist equal to the RTL and to the synthesized netlist; the lane adder case parted at $$(cut -d: -f1 $(EQUIV_FINAL_DIR)/case/changed.txt)"
+	grep -q '$(LANE_PARTIALS)' $(EQUIV_FINAL_DIR)/case/proof/differ.txt
+	! grep -v '$(LANE_PARTIALS)' $(EQUIV_FINAL_DIR)/case/proof/differ.txt
+	@echo "equiv-final: routed netlist equal to the RTL, synthesized netlist equal to the RTL, routed equal to synthesized register by register"
+	@echo "equiv-final: crossed ready outputs found different; the lane adder case parted at $$(wc -l < $(EQUIV_FINAL_DIR)/case/proof/differ.txt) partial sum inputs of lane 0, changed cell $$(cut -d: -f1 $(EQUIV_FINAL_DIR)/case/changed.txt)"
 
 # ----------------------------------------------------------------------------
 # Kept bad inputs
