@@ -354,10 +354,11 @@ signoff-lock:
 	signoff lock
 
 # The sign-off corners name the restricted views, so they are built first.
-# The placed design stands in for the routed one, so that the run also prints
-# the outline goal and judges the placement.
+# The placed design stands in for the routed one, so that the run also judges
+# the placement. The goals are left to the full run, because the drop goal
+# has no figure before routing and a goal without its figure fails.
 signoff-function: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,placement,goals -D stage=3_place -v
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,placement -D stage=3_place -v
 
 equiv-place: $(FLOW_RESULTS)/3_place.def
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_RESULTS)/3_place.v

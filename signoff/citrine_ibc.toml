@@ -54,6 +54,16 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# From release 1.3 the block keeps at most 1.5% of static drop on each rail,
+# half of the 3% that the requirements give the chip, so that the parent
+# keeps the rest (specification section 9). The locked limit stays at 3%.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
