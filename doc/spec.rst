@@ -464,14 +464,20 @@ The following table gives its layers.
 
 Every rail has a via stack up to M9 at every M9 strap of its net, at most
 four cuts wide at a cut pitch of 0.114 um, and each bank's M4 bars have the
-same stacks. An M8 strap is joined to its rail and to M9 by the rail's own
+same stacks. ``make check-grid`` (placed design, in CI) and
+``make check-grid-final`` (routed design, in ``make signoff``) count them
+with ``scripts/rail_feeds.py``: 4,044 crossings of a rail with an M9 strap
+of its net, each with a stack. The grid of release 1.1 lacks 680 of them. An M8 strap is joined to its rail and to M9 by the rail's own
 stacks, which it covers. It is 0.36 um wide, so its edges stand 0.07 um
 from the M8 pads (0.04 um tall) of the stacks on the other net's rails
 0.27 um away, which is more than the deck's spacing of 0.043 um. No M8
-shape of one net therefore stands over a stack of the other. M8 stays off
-the bank rows, where the banks' own stacks to M9 stand at their M4 bars,
-and the M9 straps and supply pins, their offset and every signal pin are
-those of release 1.1.
+shape of one net therefore stands over a stack of the other. A strap runs
+along one rail segment and ends with it, so M8 covers no bank. The
+channel rails between banks carry straps where rows 15 and 36 fall in a
+channel. The M9 straps and supply pins, their offset and every signal pin
+are those of release 1.1, which ``make check-pins-final`` compares for
+both grades (371 signal pins, 37 supply shapes,
+``flow/supply_pins_release_1_1.txt``).
 
 9.2 Cause of the drop in releases 1.1 and 1.2
 ---------------------------------------------
@@ -544,7 +550,7 @@ following table gives them (sign-off IR reports of r11 and r14).
      - clkbuf_leaf_94_clk, x = 122.04, y = 2.43 um
      - 1.30%
      - 130.14 um only, on a rail of the 12.2 um channel between banks 4
-       and 5 (8.8 um of rail fed from one side, 245 ohm)
+       and 5 (8.1 um of rail fed from one side, 226 ohm)
    * - r14, release 1.2
      - VSS
      - clkbuf_4_11_0_clk, x = 133.00, y = 3.78 um
@@ -567,14 +573,25 @@ the supply fed over every M9 strap, an M8 strap between two M9 straps of
 its net joins two points of equal voltage and carries almost no current,
 so the drop is expected to equal that of a grid without M8: about 1.3% and
 1.2% in the fast grade and less in the 1.0 GHz grade, whose logic draws
-0.83 times the current. The M8 straps carry current where the parent's
-feed lands unevenly, as the bump trial of ``runs/r06_power_grid.rst``
-(section 5) showed for the straps of release 1.1. The channel rails stay
-fed from one stack of each net, because the channels are 12.2 um wide and
-the M9 straps keep the pitch and offset of release 1.1. They leave about
-0.2% of margin in the fast grade. Each attempt is judged with the IR check
-of the sign-off command on a routed trial layout of each grade before any
-full sign-off run.
+0.83 times the current. The M8 straps are therefore not sized by the
+sign-off figures, which feed every strap. They take the pitch of the M9
+straps across the rows (40 rows, 10.8 um), one strap of each net in every
+pitch, so that the M8 and M9 straps of each net form a mesh of 10.8 um, in
+which an M8 strap (1.11 ohm/um) joins the M9 straps of its net along its
+row. Whether they lower the drop under an
+uneven feed from the parent is not measured. The bump trial of
+``runs/r06_power_grid.rst`` (section 5) read the M8 pieces of release 1.1
+worse on VDD than M9 alone, because those pieces blocked stacks. The
+channel rails stay fed from one stack of each net, because the channels
+are 12.2 um wide and the M9 straps keep the pitch and offset of release
+1.1. A rail there can be fed from one side over up to about 10.8 um
+(300 ohm), against 226 ohm at the r14 hot spot, so a clock buffer placed
+at the far end of such a rail could read about 1.6% in the fast grade.
+The margin of about 0.2% therefore rests on the placement. Each attempt
+is judged with the IR check of the sign-off command. That check does not
+run on a placed or globally routed design (it reports that extraction
+found no routed net), so attempts are judged on routed trial layouts,
+which take about 6 minutes each.
 
 The straps use M8 only along rails of their own net. A wider strap covers
 rails of both nets, and then blocks the stacks of the other net, the cause
@@ -582,7 +599,7 @@ of DR-28. The strap width is therefore bounded by the other net's stack
 pads, 0.27 um from the rail centre, less the pad half height (0.02 um) and
 the deck's spacing, which leaves at most 0.41 um. A strap over a bank row
 would have to clear the banks' own stacks at every M4 bar of the other net
-(0.384 um apart), so the bank rows keep no M8.
+(0.384 um apart), so no M8 strap crosses a bank.
 
 10. Restricted cell list
 ========================
@@ -859,8 +876,8 @@ unchanged. It becomes release 1.2.
      - 3.0 mW each
      - 3.6 mW each
    * - static drop per rail
-     - at most 3%
-     - at most 3%
+     - at most 3%, and 1.5% from release 1.3 (section 9)
+     - at most 3%, and 1.5% from release 1.3 (section 9)
    * - die area goal
      - at most 26,428 um\ :sup:`2`
      - at most 25,766 um\ :sup:`2` (the outline of release 1.1)
@@ -1025,7 +1042,9 @@ recorded with its class and figures and stays open.
   ``scripts/pin_positions.py`` writes from the routed DEF of run r11, and
   ``make check-pins`` and ``check-pins-final`` compare the placed and the
   routed pins with that file.
-- Grid: no M8 straps, and the M9 straps of release 1.1 (section 12.4).
+- Grid: in release 1.2 no M8 straps, and the M9 straps of release 1.1
+  (section 12.4). From release 1.3 both grades build the grid of
+  section 9.1.
 - Hold: the repair margin stays 10 ps. Repair works at global route, and
   detailed routing took up to 10 ps of that margin from input port paths
   (org_data[24] at +0.3 ps at FF in sign-off on a trial layout). The grade
@@ -1083,10 +1102,11 @@ power. The first layouts of the grade, on the grid of release 1.1, read
 1.71% and 2.22%, and 1.86% and 1.65%, on VDD and VSS, both worst points again
 on 32.4 um spans.
 
-The grade therefore builds no M8 straps (``M8_GAP_EVERY`` of 0 in
-``flow/grade_fast.mk``, ``flow/pdn.tcl``), so that every rail reaches M9 at
-every strap of its net, 10.8 um apart. M8 keeps only the landing pads of
-the via stacks. The M9 straps keep their pitch of 10.8 um and their offset
+In release 1.2 the grade therefore built no M8 straps (a setting of its
+grid script then), so that every rail reached M9 at every strap of its
+net, 10.8 um apart, and M8 kept only the landing pads of the via stacks.
+Release 1.3 adds M8 straps that block no stack (section 9.1). The M9
+straps keep their pitch of 10.8 um and their offset
 of section 9 (4.86 um), so the abstract's supply pins, which the parent
 lands on, stay where they are in release 1.1. The following table gives the
 grids tried on the grade, each with the drop of the sign-off command at
