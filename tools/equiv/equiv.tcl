@@ -319,16 +319,19 @@ foreach char [split $text ""] {
 }
 lappend clauses [string trim $clause]
 
+# Taps, fillers and decaps are dropped from a placed netlist, which the
+# pass line names; their count is checked against the netlist below.
 set boxes {^boxes, compared at their pins alone: 8$}
 set constants {^inputs held at constants: scan_en=0$}
+set physical_cells {^instances dropped: 0 in the golden, [0-9]+ in the candidate$}
 if {$option(-golden) eq ""} {
   set certificate {^the Lean checker accepted the certificate of mode replace, with registers free \(not paired one to one\)$}
-  set allowed [list $certificate $constants $boxes \
+  set allowed [list $certificate $constants $boxes $physical_cells \
     {^the golden powers up in whatever state serves$} \
     {^control_rule: off \(glitches on clocks and resets are not looked for\)$}]
 } else {
   set certificate {^the Lean checker accepted the certificate of mode strict, register by register$}
-  set allowed [list $certificate $constants $boxes \
+  set allowed [list $certificate $constants $boxes $physical_cells \
     {^control_rule: off \(glitches on clocks and resets that the candidate adds are not looked for\)$} \
     {^polarity: either \(a register may hold the complement of its partner, from power-up on\)$} \
     {^the controls of both designs are plain \(}]
