@@ -786,10 +786,12 @@ project's own scripts. Every other check is run by the sign-off command.
 11.4 Equivalence
 ----------------
 
-The routed netlist of each grade is proven equal to the RTL by two proofs,
-both run by ``make equiv-final`` as a step of ``make signoff``. A proof
-passes only when the checker ends with exit 0 and its proof certificate is
-accepted; an undecided or timed-out proof fails the step.
+The routed netlist of each grade is proven equal to the RTL by
+``make equiv-final``, a step of ``make signoff``. A proof passes only when
+the checker ends with exit 0, its pass line says that the certificate of
+the job's mode was accepted, and the pass line names no assumption beyond
+those of the job. An undecided or timed-out proof fails the step. The
+following table gives the three proofs.
 
 .. list-table::
    :header-rows: 1
@@ -798,35 +800,65 @@ accepted; an undecided or timed-out proof fails the step.
      - Golden
      - Claim
      - Compare points
-   * - RTL to routed netlist
-     - the RTL as the equivalence checker's front end reads it
+   * - A, RTL to routed netlist
+     - the RTL, as the synthesis tool's reference writer gives it
      - every power-up state of the netlist acts as one of the RTL,
        registers free (merged or dropped registers allowed)
-     - every output, every bank pin and every register input that both
-       keep (787 in the fast grade's r14 layout)
-   * - synthesized to routed netlist
+     - 787: 85 outputs, 600 bank pins and 102 register inputs; the other
+       registers are covered through the points that they reach
+   * - B, RTL to synthesized netlist
+     - as in A
+     - as in A
+     - 795 (the 8 scan_out bits as well)
+   * - C, synthesized to routed netlist
      - the synthesized netlist of the same grade
-     - register by register, each routed flop the same or the complement
-       of its synthesized partner
-     - 17,057 (85 outputs, 16,372 register inputs, 600 bank pins)
+     - register by register, each routed flop the same as its synthesized
+       partner or its complement from power-up on
+     - 17,057: 85 outputs, 600 bank pins and 16,372 register inputs of the
+       8,169 registers (8,135 flops and 34 clock gates)
 
-No compare point rests on simulation. In both proofs scan_en is held at 0
-and scan_out is dropped, because the chains exist only in the routed
-netlist. The scan path is covered by the scan shift simulation. Clock
-gates are compared as cells, and glitches on clocks and resets are not
-looked for, since the block has two clocks. The crossing check of the
-sign-off command covers the crossings.
+Proof A alone is a complete chain from the routed netlist to the RTL, and
+B with C is a second one. No compare point rests on simulation. The
+assumptions that the pass lines name are the following.
 
-A routed netlist with one cell of lane 0's SATD adder tree inverted (an
-XOR2 that feeds a full adder made an XNOR2, ``tests/cases/equiv_lane_adder.py``)
-must fail the step. The register-by-register proof then reports the
-partial-sum register inputs of lane 0 that differ and the changed cell as a
-suspect. It ends without a verdict of its own (no answer), because the
-checker claims a difference only with a run from power-up that reaches a
-port, and a lane sum reaches the result port only after a whole search.
-The proof from the RTL gave no answer on that netlist either, after 9
-minutes, and after 20 minutes with both resets named. The step requires
-the differing registers and the suspect.
+- scan_en is held at 0 in the routed netlist, and scan_out is dropped,
+  because the chains exist only there. The scan path is covered by the
+  scan shift simulation.
+- The eight banks are compared at their pins.
+- Glitches on clocks and resets are not looked for (``control_rule: off``),
+  since the block has two clocks. In C both designs have plain controls,
+  so every clock and reset of a register is compared as a signal, and
+  the crossings are left to the crossing check of the sign-off command.
+- In A and B the golden powers up in whatever state serves. In C a routed
+  flop may hold the complement of its partner, because the scan flops
+  have QN alone.
+
+The reference of A and B is written by the synthesis tool, so a misreading
+of the RTL that synthesis and the reference share would pass both. The
+gate simulation check of the sign-off command, which runs the testbench on
+the synthesized and the routed netlist, covers that case as far as the
+testbench reaches.
+
+Two bad copies of the routed netlist must fail in the step. With cmd_ready
+and org_ready crossed at their output buffers
+(``tests/cases/equiv_swapped_ready.sed``), A must end with the verdict
+different. With one cell of lane 0's SATD adder tree inverted (an XOR2
+that feeds a full adder made an XNOR2, ``tests/cases/equiv_lane_adder.py``),
+C must report register inputs that differ, every one of them a partial
+sum of lane 0, and the changed cell among its suspects. For each such input
+the checker gives the register values under which the two netlists part,
+but it ends without a verdict of its own (no answer), because it claims a
+difference only with a run from power-up that reaches a port, and a lane
+sum reaches the result port only after a whole search. A gave no answer
+on that netlist either, after 9 minutes, and after 20 minutes with both
+resets named.
+
+The proofs take under a minute each on a routed netlist, and the step
+about three minutes with its cases. A proof of the placed netlist that
+passes in 48 s with the budget of 1,800 s gave no answer after 675 s with a
+budget of 900 s, so the checker's search depends on its budget, and the
+step keeps 1,800 s. The step is not part of CI, which proves the placed
+netlist against the RTL (``make equiv-place``).
 
 The sign-off command's own equivalence check remains as it is. It leaves
 116 of 25,422 compare points to random simulation, and that note stays in
