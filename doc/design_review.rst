@@ -275,11 +275,11 @@ The following table gives the findings and what was done with each.
      - The grade's limits file is not in the locked set, so the plan was
        thought unable to pass the release bars' lock check.
      - moderate
-     - No change. The lock check passes for the grade's configuration,
-       because the locked set holds no limits file of its name. The
-       grade's limits are the project's statement of spec section 12.1 and
-       are not locked, which the README says.
-     - lock check of the grade's release run
+     - Closed in release 1.3. ``signoff/citrine_ibc_fast.limits.toml`` as
+       released in 1.2 is now in the locked set, and the lock check
+       compares it byte for byte.
+     - lock check (``signoff lock``) and the grade's release run of
+       release 1.3
    * - DR-32
      - Continuous integration read only release 1.1's branch of the
        constraints, so a constraint of the grade that matches nothing could
@@ -312,3 +312,188 @@ The following table gives the findings and what was done with each.
      - ``scripts/path_classes.tcl`` times the read bus from the capture
        registers on its own: +179.2 ps at 833 ps on r11.
      - path classes of r11 and of the grade's recorded run
+
+Release 1.3 closes four findings on the signed-off releases 1.1 and 1.2,
+R5-1 to R5-4, and one on the grid of the fast grade, R4-1. The following
+table gives them and what release 1.3 does with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - 116 of the 25,422 compare points of the sign-off command's own
+       equivalence check, in the rate term and the lanes' partial sums,
+       rest on 20,000 random cycles in both grades.
+     - serious
+     - ``make equiv-final``, a step of ``make signoff``, proves the routed
+       netlist of each grade equal to the RTL with no point left to
+       simulation (spec section 11.4).
+     - equiv-final of runs r17 and r18
+   * - R5-2
+     - The M8 pieces of release 1.1 block the stacks of the rails beneath
+       them, so some rails are fed only every 32.4 um, and VDD drops 2.09%
+       (DR-28).
+     - serious
+     - One grid for both grades, with M8 straps over rails of their own
+       net (spec section 9.1).
+     - IR check and drop goal of runs r17 and r18, ``make check-grid-final``
+   * - R4-1
+     - The fast grade builds no M8 straps, so M8 carries no supply, and
+       nothing on M8 bypasses a missing stack.
+     - moderate
+     - The grid of spec section 9.1 in both grades.
+     - ``make check-grid-final`` and the IR check of run r18
+   * - R5-3
+     - The DRC check draws a fifth of the 10 um windows a run, and about
+       two fifths of each die was never drawn.
+     - moderate
+     - Not closed. The report of the DRC check does not name the windows
+       that it drew, so no union of windows can be formed.
+     - listed open in the README and the run record of r17
+   * - R5-4
+     - The RTL has 34 clock gates, and other registers with an enable hold
+       through a recirculating mux. No figure shows how many flops or how
+       much power.
+     - moderate
+     - ``make gating-report``, a step of ``make signoff``, classifies every
+       flop and gives power by unit (spec section 13).
+     - gating report of runs r17 and r18
+
+The plan of release 1.3 (spec sections 9 and 11.4) was reviewed against the
+requirements and the release's targets before the recorded runs, with the
+trial layouts of the new grid at hand. The following table gives the
+findings and what was done with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-36
+     - The M9 supply pins were compared by no check, and the pin check ran
+       only for the fast grade, although the 1.0 GHz grade places its
+       signal pins from its own netlist.
+     - serious
+     - The supply shapes of release 1.1 are listed in
+       ``flow/supply_pins_release_1_1.txt``, written by
+       ``scripts/pin_positions.py`` from the placed DEF of commit 9832a15.
+       ``make check-pins`` (CI) and ``check-pins-final`` (``make
+       signoff``) compare 371 signal pins and 37 supply shapes in both
+       grades, and fail on a routed DEF with one supply shape moved.
+     - check-pins-final of runs r17 and r18
+   * - DR-37
+     - Nothing judged the drop target of 1.5% a rail. The locked limit is
+       3%, and the configuration cannot tighten a limit that an included
+       file sets (the sign-off command refuses it as already set).
+     - serious
+     - A goal ``ir_drop_pct`` of at most 1.5 in both configurations. The
+       placed-design run of CI leaves the goals to the full run, because
+       the drop has no figure before routing.
+     - goals check of runs r17 and r18
+   * - DR-38
+     - Spec section 12 still described the grid of release 1.2 and a 3%
+       target.
+     - moderate
+     - Sections 12.1, 12.3 and 12.4 and the integration notes updated.
+     - text
+   * - DR-39
+     - The fast grade's margin of about 0.2% rests on where one clock
+       buffer lands on a channel rail fed from one side (up to 300 ohm).
+     - moderate
+     - Stated in spec section 9.3. The drop goal fails a layout that
+       crosses 1.5%.
+     - IR check and drop goal of run r18
+   * - DR-40
+     - The r14 VDD hot spot gave 8.8 um and 245 ohm of rail, where its
+       coordinates give 8.1 um and 226 ohm.
+     - minor
+     - Corrected in spec section 9.2.
+     - text
+   * - DR-41
+     - The plan said that the M8 straps carry current where the parent's
+       feed lands unevenly, citing a trial that read the M8 pieces of
+       release 1.1 worse on VDD.
+     - minor
+     - The sentence is replaced. The benefit under an uneven feed is stated
+       as not measured.
+     - text
+   * - DR-42
+     - The plan said that M8 stays off the bank rows, while the script lays
+       straps on the channel rails between banks.
+     - minor
+     - Text corrected: no strap crosses a bank, and channel rails carry
+       straps.
+     - text
+   * - DR-43
+     - No check counted that every rail reaches M9 at every M9 strap of its
+       net, the property that release 1.1 lost.
+     - serious
+     - ``scripts/rail_feeds.py``, run by ``make check-grid`` (CI) and
+       ``check-grid-final`` (``make signoff``), fails on a crossing without
+       a stack, and on a DEF with one stack removed. The grid of release
+       1.1 lacks 680 of its 4,044.
+     - check-grid-final of runs r17 and r18
+   * - DR-44
+     - The spacing of the new M8 straps to the other net's stack pads was
+       computed, not checked by a deck.
+     - moderate
+     - The DRC check on trial t14 and on the recorded runs.
+     - DRC check of runs r17 and r18 (the windows that it draws)
+   * - DR-45
+     - The plan judged grid attempts on routed layouts, where the release
+       asks for placement and global route, and did not derive the M8
+       pitch.
+     - minor
+     - Spec section 9.3 states that the IR check does not run before
+       routing, and gives the reason for the pitch.
+     - text
+   * - DR-46
+     - The plan said that a proof passes only on an accepted certificate,
+       but the script judged the exit code and the verdict alone.
+     - moderate
+     - The script requires the pass line's clause that the certificate of
+       the job's mode was accepted.
+     - equiv-final of runs r17 and r18
+   * - DR-47
+     - Only the proof from the RTL links the routed netlist to the RTL, and
+       it was never seen to fail on a routed netlist.
+     - moderate
+     - equiv-final also proves the synthesized netlist against the RTL, so
+       that the register proof completes a second chain, and requires the
+       proof from the RTL to find a routed netlist with cmd_ready and
+       org_ready crossed different.
+     - equiv-final of runs r17 and r18
+   * - DR-48
+     - The assumptions of each proof were not all stated, and any pass line
+       was accepted.
+     - moderate
+     - The script accepts only the assumptions that its job asks for, and
+       failed on a pass line with one more (an X of the golden matching
+       either value). Spec section 11.4 lists them.
+     - equiv-final of runs r17 and r18, the run record of r17
+   * - DR-49
+     - The lane adder case passed on any differing register, and the proof
+       ends without a verdict of its own.
+     - moderate
+     - The case requires the differing register inputs to be lane 0's
+       partial sums alone, with the changed cell among the suspects. The
+       proof gives, for each, register values under which the two
+       netlists part, but no run from power-up, which spec section 11.4
+       states.
+     - equiv-final of runs r17 and r18
+   * - DR-50
+     - The figures of the proofs had no recorded run.
+     - minor
+     - The run record gives points, time and pass line of each proof and
+       grade.
+     - run record of r17
