@@ -344,9 +344,9 @@ overlap them.
 -------------------------
 
 The block's signals use M2 to M7, and M1 holds the cells and the rails. M8
-and M9 carry only the power grid of ``flow/pdn.tcl``. The M9 straps are
-vertical, 1.6 um wide, with a VSS and a VDD strap in each 10.8 um pitch. The
-following table gives them.
+and M9 carry only the power grid of ``flow/pdn.tcl`` and
+``flow/pdn_m8.tcl``. The M9 straps are vertical, 1.6 um wide, with a VSS
+and a VDD strap in each 10.8 um pitch. The following table gives them.
 
 .. list-table::
    :header-rows: 1
@@ -365,12 +365,39 @@ following table gives them.
      - 9 straps, y 1.071 to 62.45 um
 
 The offsets put each inner core edge of the L in the middle of a gap between
-two straps (Citrine-IBC specification, section 9). M8 holds 35 horizontal
-pieces of 12.4 um, each joining two M9 straps of its
-net, and a landing pad of a via stack under each M9 strap at every rail. The
-3.8 um between M9 straps hold no metal of the block, but the abstract closes
-them, so a parent that routes there must take the block's shapes from the
-GDS and check them itself.
+two straps (Citrine-IBC specification, section 9). Both grades build the
+same grid from release 1.3, and the M9 straps are those of release 1.1.
+
+M8 holds horizontal straps 0.36 um wide, each centred on one M1/M2 rail of
+its own net and as long as that rail segment. They lie on rows 15 (VDD) and
+36 (VSS) of every 40 rows (10.8 um), which puts the VDD straps at
+y = 5.13 + 10.8 k um and the VSS straps at y = 10.8 k um. The following
+table gives them for the routed layout of run r17, which the fast grade's
+repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Rows
+     - Lengths (um)
+   * - VDD
+     - 24
+     - 12
+     - 200.88 across the lower arm, 99.36 to 99.47 across the upper arm,
+       12.20 in the channels between banks
+   * - VSS
+     - 23
+     - 11
+     - the same, and one of 12.84
+
+M8 also holds the landing pads of the via stacks under each M9 strap at
+every rail. No M8 shape of one net stands over a stack of the other, and
+no strap crosses a bank. The 3.8 um between M9 straps hold block metal on
+M8 wherever a strap runs, and the abstract closes M9 and M8 over the L, so
+a parent that routes there must take the block's shapes from the GDS and
+check them itself.
 
 7.3 Power connection
 --------------------
