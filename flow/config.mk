@@ -131,6 +131,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# Detailed routing keeps the wide-metal spacing from the notch by keep-out
+# strips, which are removed after it, a grade's hold round included.
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/notch_keepout.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_done.tcl
+
 # Decap cells placed after routing can break spacing to the wires, so the
 # rows are filled with plain filler cells.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

@@ -17,7 +17,7 @@ PLACED_BAND = 6.0 4.0
 # A hold round on the detailed routes, because detailed routing took up to
 # 10 ps of the hold margin from input port paths (0.3 ps left at FF on a
 # trial layout, specification section 12.3)
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export ROUTE_HOLD_TCL        = $(FLOW_DIR)/post_route.tcl
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 
 # Every signal pin where release 1.1 has it, written from the routed DEF of
