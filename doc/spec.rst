@@ -1172,10 +1172,10 @@ every piece, so that trial had no M8 straps either.
      - 1
 
 Without the M8 pieces the worst points move to the rows beside the banks
-and the inner corner, where release 1.1 has no M8 either. The M8 pieces
-gave lateral paths where the chip's feed lands unevenly
-(``runs/r06_power_grid.rst``, section 5). With every strap fed, as the
-integration notes require, they carry no current.
+and the inner corner, where release 1.1 has no M8 either. With every strap
+fed, as the integration notes require, M8 straps carry almost no current,
+and the bump trial of ``runs/r06_power_grid.rst`` (section 5) read the M8
+pieces of release 1.1 no better than M9 alone.
 
 The requirements give the 3% to the chip as a whole, so the share that the
 block leaves to the parent is stated for each grade in the integration
