@@ -286,32 +286,35 @@ the credit, on the hand-off side and, where it differs, on the source side
      - Hold (ps)
    * - func
      - SS
-     - +31.0
-     - +24.3
+     - +36.3
+     - +14.5
    * - func
      - TT
-     - +148.0 (source +157.1)
-     - +14.0
+     - +156.3
+     - +9.3
    * - func
      - FF
-     - +209.5 (source +215.3)
-     - +6.5
+     - +216.4
+     - +4.6
    * - shift
      - SS
-     - +654.1
-     - +24.3
+     - +620.3
+     - +14.5
    * - shift
      - TT
-     - +884.0
-     - +14.0
+     - +879.5
+     - +9.3
    * - shift
      - FF
-     - +916.0
-     - +6.5
+     - +912.7
+     - +4.6
 
-These are the router's own figures on its extraction. Sign-off extracts
-afresh and gave +38.0 ps of setup at SS and +8.2 ps of hold at FF on the
-same layout (README, section 1).
+These are the router's own figures on its extraction, for the hand-off set
+of the 1.0 GHz grade of release 1.3 (layout of runs r17 and r19), where both sides
+agree. Sign-off extracts afresh and gave +42.1 ps of setup at SS and
++7.2 ps of hold at FF on the same layout (README, section 1). The fast
+grade's set (layout of run r18) reads +21.3 ps of setup at SS and +12.8 ps
+of hold at FF in the functional mode, also equal on both sides.
 
 7. Abstract, routing and power
 ==============================
@@ -402,14 +405,15 @@ check them itself.
 7.3 Power connection
 --------------------
 
-The supply pins are the M9 straps, and the parent must land each rail on every
-strap. The static drop of each grade was analyzed with the supply fed over
-every strap pin (``runs/r06_power_grid.rst``), at the power of its own
-workload at TT with each bank at its Liberty power and the requirements'
-allowance (3 mW a bank at 1.0 GHz, 3.6 mW at 1.2 GHz). The requirements
-allow 3% of drop per rail for the chip as a whole. The following table gives
-the share that each grade uses and what is left for the parent's own drop
-down to the straps.
+The supply pins are the M9 straps, 18 of VDD and 19 of VSS, and the parent
+must land each rail on every strap. The M8 straps are not pins. The static
+drop of each grade was analyzed with the supply fed over every strap pin, at
+the power of its own workload at TT with each bank at its Liberty power and
+the requirements' allowance (3 mW a bank at 1.0 GHz, 3.6 mW at 1.2 GHz).
+The requirements allow 3% of drop per rail for the chip as a whole, and from
+release 1.3 the block keeps at most 1.5% on each rail, a goal of its
+sign-off run. The following table gives the share that each grade uses and
+what is left for the parent's own drop down to the straps.
 
 .. list-table::
    :header-rows: 1
@@ -419,35 +423,34 @@ down to the straps.
      - Rail
      - Block (at the straps to the worst cell)
      - Left for the parent
-   * - release 1.1, 1.0 GHz (run r11)
-     - 63.69 mW
+   * - release 1.3, 1.0 GHz (run r17)
+     - 63.48 mW
      - VDD
-     - 2.09% (14.6 mV)
-     - 0.91% (6.4 mV)
-   * - release 1.1, 1.0 GHz (run r11)
-     - 63.69 mW
+     - 1.20% (8.43 mV)
+     - 1.80% (12.6 mV)
+   * - release 1.3, 1.0 GHz (run r17)
+     - 63.48 mW
      - VSS
-     - 1.51% (10.6 mV)
-     - 1.49% (10.4 mV)
-   * - fast grade, 1.2 GHz (run r14)
-     - 75.82 mW
+     - 0.92% (6.43 mV)
+     - 2.08% (14.6 mV)
+   * - release 1.3, fast grade, 1.2 GHz (run r18)
+     - 75.83 mW
      - VDD
-     - 1.30% (9.1 mV)
+     - 1.30% (9.11 mV)
      - 1.70% (11.9 mV)
-   * - fast grade, 1.2 GHz (run r14)
-     - 75.82 mW
+   * - release 1.3, fast grade, 1.2 GHz (run r18)
+     - 75.83 mW
      - VSS
-     - 1.17% (8.2 mV)
+     - 1.17% (8.22 mV)
      - 1.83% (12.8 mV)
 
-The share left to the parent on VDD in release 1.1 is smaller than in
-release 1.0 (1.56%), because the worst VDD point of run r11, a clock leaf
-buffer, lies on a rail fed from stacks 32.4 um apart under an M8 piece
-(``runs/r10_outline.rst``, section 5, and the Citrine-IBC specification,
-section 12.4). The fast grade builds no M8 straps, so its rails reach M9 at
-every strap. It draws 1.19 times the current of release 1.1, so the parent's
-own drop down to the straps rises by about as much when the fast grade
-takes the slot.
+Releases 1.1 and 1.2 left the parent 0.91% and 1.70% on VDD. In release 1.1
+the worst VDD point, a clock leaf buffer, lay on a rail fed from stacks
+32.4 um apart under an M8 piece. In release 1.3 every rail reaches M9 at
+every strap of its net in both grades (Citrine-IBC specification, sections
+9.1 and 9.2). The fast grade draws about 1.19 times the current of the
+1.0 GHz grade, so the parent's own drop down to the straps rises by about as
+much when the fast grade takes the slot.
 
 A trial feed through bumps 50 um apart on each rail gave 15 to 18% of drop
 on VDD on earlier grids (run r06, section 5), so every strap must be fed.

@@ -2,6 +2,98 @@
 Citrine-IBC release notes
 ==============================
 
+1. Release 1.3
+==============
+
+Release 1.3 signs off both grades again, on one supply grid that uses M8 and
+M9, with the routed netlist of each grade proven equal to the RTL. The RTL
+(commit 9cf9b59), the testbench and both locked limits files are those of
+releases 1.1 and 1.2, and so are the outline, banks, signal pins and M9
+supply pins. ``make signoff THREADS=8`` builds the 1.0 GHz grade and ``make
+signoff GRADE=fast THREADS=8`` the fast grade. Runs r17 and r18 recorded
+them from empty build folders, and the release runs r19 and r20 applied the
+release bars with the locked files compared (``runs/r17_release_1_3.rst``).
+The recorded run of the 1.0 GHz grade failed only its fault check, for lack
+of the tool that runs the protocol models, and its release run r19 started
+from an empty build folder as well.
+
+1.1 Changes from releases 1.1 and 1.2
+-------------------------------------
+
+- Grid: M8 straps 0.36 um wide, each laid over a rail of its own net on
+  rows 15 and 36 of every 40, so that no M8 shape stands over a stack of
+  the other net, and every rail reaches M9 at every M9 strap of its net
+  (4,044 stacks, of which release 1.1 lacked 680). Both grades build it.
+- Detailed routing keeps the wide-metal spacing (0.072 um) from the notch
+  through keep-out strips that are removed after routing, because the
+  router left one patch 0.071 um from the notch on the first layout of
+  this release.
+- ``make signoff`` proves the routed netlist equal to the RTL, and register
+  by register to the synthesized netlist, with no compare point left to
+  simulation (``make equiv-final``).
+- ``make signoff`` compares the signal pins and the 37 M9 supply shapes
+  with release 1.1 in both grades, counts the stacks of every rail, and
+  writes the clock gating report.
+- Both configurations carry a sign-off goal of at most 1.5% of static drop,
+  so that the parent keeps at least half of the 3%.
+- The fast grade's limits file is in the locked set.
+
+1.2 Figures
+-----------
+
+The following table gives the main figures of both grades against their
+previous releases. The README, section 1, holds the full table of targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, r11
+     - 1.0 GHz, r17
+     - fast, r14
+     - fast, r18
+   * - setup slack at SS, functional mode
+     - +38.0 ps
+     - +42.1 ps
+     - +26.6 ps
+     - +26.5 ps
+   * - hold slack, worst mode and corner (FF)
+     - +8.2 ps
+     - +7.2 ps
+     - +12.4 ps
+     - +12.4 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 2.09%, 1.51%
+     - 1.20%, 0.92%
+     - 1.30%, 1.17%
+     - 1.30% VDD, 1.17% VSS
+   * - power of the workload at TT (estimate)
+     - 63.69 mW
+     - 63.48 mW
+     - 75.82 mW
+     - 75.83 mW
+   * - standard-cell instances, SLVT share
+     - 40,951, 5.37%
+     - 40,890, 5.83%
+     - 41,900, 8.07%
+     - 41,968, 8.06%
+   * - utilization of the free rows
+     - 52.2%
+     - 52.0%
+     - 52.6%
+     - 52.6%
+
+1.3 Known limits
+----------------
+
+The limits of release 1.2 (section 2.3) apply, but for the grid and the
+equivalence. In addition, the DRC check still draws 55 of the 273 windows a
+run, and its report does not name them, so the windows that no run drew
+cannot be listed. The M8 straps carry almost no current with every M9 strap
+fed, and their effect under an uneven feed was not measured. A third of the
+flops hold their value through a mux rather than a clock gate, and 42 groups
+would save about 1.6 mW if gated (``doc/spec.rst``, section 13).
+
 2. Release 1.2
 ==============
 

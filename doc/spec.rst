@@ -1185,3 +1185,128 @@ drop that much more with the grade in the same slot. The grade's signed-off
 layout (run r14) drops 1.30% on VDD and 1.17% on VSS at 75.82 mW, which
 leaves the parent 1.70% on VDD (0.91% in release 1.1) and 1.83% on VSS
 (1.49% in release 1.1).
+
+13. Clock gating
+================
+
+The RTL gates the clock of every register group whose enable is known at
+design time and which is large enough to repay a gate: the lane stages,
+the capture words, the original buffer, part of the ranker and the ring,
+with 34 clock gates behind ``citrine_clock_gate``. Other registers with an
+enable hold their value through a recirculating mux. This section measures
+how far that goes, from the routed netlist of each grade.
+
+13.1 Method
+-----------
+
+``make gating-report``, a step of ``make signoff``, runs
+``scripts/gating.py`` and ``scripts/gating_power.tcl`` on the routed
+netlist. Every flop is traced from its clock pin through buffers and
+inverters. A flop behind a clock gate is gated. Otherwise the cone of its D
+pin is evaluated with scan_en at 0, and a flop whose next state equals its
+output for some value of one enable net is a hold flop, grouped by that
+enable. The rest are loaded every cycle. A flop whose clock meets any other
+cell stays unclassified and fails the step, which a netlist with one flop
+clocked from a data net (``tests/cases/gating_data_clock.py``) is seen to
+do. The workload run of the testbench on the routed netlist, at the grade's
+clk period, gives the activity of every net and the duty of every enable.
+Power is the timer's at TT on the extracted routes, with the banks at their
+Liberty power and the requirements' allowance, split by unit into clock
+network, register and logic. A hold group is worth gating where
+(1 - duty) x clock pin power + hold mux power exceeds the cost of a gate
+(0.6 uW, the mean internal and leakage power of the block's gates).
+
+13.2 Coverage
+-------------
+
+The two grades have the same registers. The following table gives the
+classes of the 8,135 flops (gating report of run r17, and of r18 for the
+fast grade, which gives the same counts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Flops
+     - Share
+     - Where
+   * - gated
+     - 4,670
+     - 57.4%
+     - the four lanes (573 each), ranker (608), original buffer (1,024),
+       capture words (8 x 64), cost stage (103), ring (131)
+   * - hold through a mux
+     - 2,649
+     - 32.6%
+     - crossbar (1,110), sequencer (271), clip (217), issue stages (191
+       and 177), ranker (133), pair stage (118), others
+   * - loaded every cycle
+     - 816
+     - 10.0%
+     - clip (255), rate control (169), plan (155), write port (91),
+       original buffer (65), others
+
+Clock gating therefore does not hold throughout: a third of the flops hold
+their value through a mux, and their clock pins toggle every cycle.
+
+13.3 Power by unit and groups worth gating
+------------------------------------------
+
+In the 1.0 GHz grade the logic draws 16.83 mW at TT on the workload: 3.00 mW
+in the clock network, 9.39 mW in the registers and 4.45 mW in the other
+logic. The crossbar takes the most (3.73 mW, 2.11 mW of it in its
+registers), then the four lanes (1.60 to 1.70 mW each). The following table
+gives the largest hold groups and what gating each would save in the 1.0 GHz
+grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Enable duty
+     - Saving (mW)
+   * - crossbar row registers (x1_rows)
+     - 512
+     - 0.607
+     - 0.303
+   * - crossbar window (x2_window)
+     - 512
+     - 0.607
+     - 0.250
+   * - sequencer descriptor (srch_desc and the cur_* fields)
+     - 167
+     - 0.398
+     - 0.103
+   * - issue write data (bank_wdata and the store fields)
+     - 73
+     - 0.235
+     - 0.059
+   * - search issue entries (entry)
+     - 57
+     - 0.152
+     - 0.049
+   * - clip entries (entry_*), four groups
+     - 46 each
+     - 0.005 to 0.009
+     - 0.046 each
+   * - search issue tokens (g_token)
+     - 62
+     - 0.304
+     - 0.045
+   * - pair stage candidate (cand_*)
+     - 75
+     - 0.607
+     - 0.041
+   * - ranker insert (ins_*)
+     - 41
+     - 0.598
+     - 0.040
+
+In all, 42 groups of 8 bits or more, 2,466 flops, would save an estimated
+1.60 mW, 9.5% of the logic power and 2.5% of the block's 63.5 mW. A group
+whose enable is always on saves nothing (pass_bx and pass_by, duty 1.0).
+A power release would gate the two crossbar groups first, which give a
+third of the saving. No RTL change is made in release 1.3, and the groups
+are a listed finding for the next release. The fast grade's figures are in
+the run record of r18 (``runs/r17_release_1_3.rst``).

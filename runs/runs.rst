@@ -258,3 +258,75 @@ fill) with its share of the free row area.
      - 2 (7 after repair)
      - 0 (deck passes)
      - 6,140 (52.2 with taps)
+   * - t13
+     - none (trial, section 2 of r17_release_1_3)
+     - GDS, sign-off drop
+     - +36.4 (router)
+     - 0
+     - not run
+     - not recorded
+     - 0
+     - not recorded
+   * - t14
+     - none (trial, section 2 of r17_release_1_3, seven threads)
+     - GDS, sign-off drop and DRC
+     - +21.2 (router, 833 ps)
+     - 0
+     - not run
+     - not recorded
+     - 0 (deck passes)
+     - not recorded
+   * - t15
+     - f2d08b0
+     - GDS, sign-off stopped at the routing check
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (sign-off: 1 spacing fault at the notch)
+     - not recorded
+   * - t16, t17
+     - none (trials, section 3 of r17_release_1_3)
+     - GDS, sign-off routing
+     - not run
+     - not run
+     - not run
+     - 6
+     - 0 (sign-off routing passes)
+     - not recorded
+   * - r17
+     - 9e365c8
+     - GDS, sign-off (fault check failed: rumur missing)
+     - +42.1
+     - 0
+     - +7.2 (FF)
+     - 6 (6 after repair)
+     - 0 (deck passes)
+     - 6,118 (52.0 with taps)
+   * - r18
+     - 1d3ed54
+     - GDS, sign-off (fast grade, release 1.3)
+     - +26.5 (833 ps)
+     - 0
+     - +12.4 (FF)
+     - 6 (6 after repair)
+     - 0 (deck passes)
+     - 6,194 (52.6 with taps)
+   * - r19
+     - 362b2dc
+     - GDS, release sign-off (release 1.3, 1.0 GHz)
+     - @R19@
+     - 0
+     - @R19H@
+     - 6 (6 after repair)
+     - 0 (deck passes)
+     - 6,118 (52.0 with taps)
+   * - r20
+     - 8738d01
+     - GDS, release sign-off (release 1.3, fast grade)
+     - @R20@ (833 ps)
+     - 0
+     - @R20H@
+     - 6 (6 after repair)
+     - 0 (deck passes)
+     - 6,194 (52.6 with taps)
