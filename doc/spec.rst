@@ -1214,14 +1214,16 @@ Power is the timer's at TT on the extracted routes, with the banks at their
 Liberty power and the requirements' allowance, split by unit into clock
 network, register and logic. A hold group is worth gating where
 (1 - duty) x clock pin power + hold mux power exceeds the cost of a gate
-(0.6 uW, the mean internal and leakage power of the block's gates).
+(the mean internal and leakage power of the block's gates, 0.6 uW at
+1.0 GHz and 0.8 uW in the fast grade).
 
 13.2 Coverage
 -------------
 
-The two grades have the same registers. The following table gives the
-classes of the 8,135 flops (gating report of run r17, and of r18 for the
-fast grade, which gives the same counts).
+The two grades have the same 8,135 registers. The following table gives
+their classes in the 1.0 GHz grade (gating report of run r17). The fast
+grade's netlist (run r18) gives 4,670, 2,648 and 817, since one hold flop
+became one loaded every cycle in its synthesis at high effort.
 
 .. list-table::
    :header-rows: 1
@@ -1307,6 +1309,8 @@ In all, 42 groups of 8 bits or more, 2,466 flops, would save an estimated
 1.60 mW, 9.5% of the logic power and 2.5% of the block's 63.5 mW. A group
 whose enable is always on saves nothing (pass_bx and pass_by, duty 1.0).
 A power release would gate the two crossbar groups first, which give a
-third of the saving. No RTL change is made in release 1.3, and the groups
-are a listed finding for the next release. The fast grade's figures are in
-the run record of r18 (``runs/r17_release_1_3.rst``).
+third of the saving. In the fast grade the logic draws 20.14 mW, and 41
+groups of 2,471 flops would save 1.86 mW (9.3%), 0.65 mW of it in the two
+crossbar groups (``runs/r17_release_1_3.rst``, section 7). No RTL change is
+made in release 1.3, and the groups are a listed finding for the next
+release.

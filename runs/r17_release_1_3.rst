@@ -331,7 +331,7 @@ both modes at each corner.
      - 55 of 273, not named by the report
    * - clock gating: gated, hold, every cycle (flops)
      - not measured
-     - @F_GATING@
+     - 4,670, 2,648, 817
 
 6. DRC windows
 ==============
@@ -349,12 +349,16 @@ seed 0.
 7. Clock gating
 ===============
 
-The gating report classifies the same 8,135 flops in both grades: 4,670
-gated, 2,649 holding through a mux, 816 loaded every cycle. On r17 the logic
+The gating report classifies the 8,135 flops of the 1.0 GHz grade as 4,670
+gated, 2,649 holding through a mux and 816 loaded every cycle, and those of
+the fast grade as 4,670, 2,648 and 817, since its synthesis at high effort
+turned one hold flop into one loaded every cycle. On r17 the logic
 draws 16.83 mW at TT (3.00 clock network, 9.39 registers, 4.45 other logic),
 and 42 hold groups of 8 bits or more, 2,466 flops, would save an estimated
 1.60 mW if gated, the two crossbar groups 0.55 mW of it. On r18 the logic
-draws @F_LOGIC@, and the groups would save @F_SAVE@. Spec section 13 gives
+draws 20.14 mW at TT (3.87 clock network, 10.72 registers, 5.55
+other logic), and the groups would save 1.86 mW in 41 groups of 2,471 flops, the two crossbar groups 0.65 mW
+of it. Spec section 13 gives
 the method and the groups, and states that clock gating does not hold
 throughout.
 
