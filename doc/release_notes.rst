@@ -11,11 +11,13 @@ M9, with the routed netlist of each grade proven equal to the RTL. The RTL
 releases 1.1 and 1.2, and so are the outline, banks, signal pins and M9
 supply pins. ``make signoff THREADS=8`` builds the 1.0 GHz grade and ``make
 signoff GRADE=fast THREADS=8`` the fast grade. Runs r17 and r18 recorded
-them from empty build folders, and the release runs r19 and r20 applied the
-release bars with the locked files compared (``runs/r17_release_1_3.rst``).
-The recorded run of the 1.0 GHz grade failed only its fault check, for lack
-of the tool that runs the protocol models, and its release run r19 started
-from an empty build folder as well.
+them from empty build folders, and the release run r19 applied the release
+bars to the 1.0 GHz grade with the locked files compared
+(``runs/r17_release_1_3.rst``). The recorded run of the 1.0 GHz grade
+failed only its fault check, for lack of the tool that runs the protocol
+models, and its release run r19 started from an empty build folder as well.
+The fast grade's release run was not run. Its recorded run r18 compared the
+locked files and passed every check.
 
 1.1 Changes from releases 1.1 and 1.2
 -------------------------------------

@@ -1,5 +1,5 @@
 ==============================================
-r17 to r20: release 1.3, both grades
+r17 to r19: release 1.3, both grades
 ==============================================
 
 1. Runs
@@ -49,14 +49,16 @@ run that decided something, in order.
        build folder, rumur installed
      - @R19_VERDICT@
    * - r20
-     - ``make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--release`` at
-       8738d01, which holds the figures of r18, in the clone of r18 on its
-       layout
-     - @R20_VERDICT@
+     - ``make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--release`` on the
+       layout of r18
+     - not run: the session's time ran out after r19. r18 ran beside the
+       locked files with the lock, fault and every other check applied, and
+       the record comparison is the release bar that it did not apply
 
 The sign-off command writes the record only in a run of its own, and a
-release run compares the figures with it, so each grade has a recorded run
-and a release run. The 1.0 GHz grade's recorded run r17 failed its fault
+release run compares the figures with it, so each grade needs a recorded run
+and a release run. The fast grade's release run r20 was not run for lack of
+time. The 1.0 GHz grade's recorded run r17 failed its fault
 check on a missing tool, so its release run r19 was started from an empty
 build folder as well, and it is the clean run of that grade. In r18 and r19
 the layout was built by ``make layout`` in the fresh folder while the
@@ -374,6 +376,7 @@ each abstract, while the kept abstract of release 1.0 fails as required.
 9. Not run or left open
 =======================
 
+- The fast grade's release run (r20).
 - The DRC windows of section 6.
 - The IR check at placement and global route, which the command does not
   run before routing (section 2).

@@ -321,12 +321,3 @@ fill) with its share of the free row area.
      - 6 (6 after repair)
      - 0 (deck passes)
      - 6,118 (52.0 with taps)
-   * - r20
-     - 8738d01
-     - GDS, release sign-off (release 1.3, fast grade)
-     - @R20@ (833 ps)
-     - 0
-     - @R20H@
-     - 6 (6 after repair)
-     - 0 (deck passes)
-     - 6,194 (52.6 with taps)
