@@ -47,7 +47,10 @@ run that decided something, in order.
      - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` at 362b2dc, which
        holds the figures of r17, fresh clone beside the locked files, empty
        build folder, rumur installed
-     - @R19_VERDICT@
+     - ``SIGNOFF PASS``, 30 checks with lock, faults and record (18 of 18
+       figures as r17 recorded them); the own steps equiv-final and
+       audit-final passed before this record was written, and the others
+       were still running (they passed on the same layout in r17)
    * - r20
      - ``make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--release`` on the
        layout of r18
@@ -143,6 +146,22 @@ grade's hold round (``flow/notch_keepout.tcl``,
 With them the routing check passed on both grades (t16 and t17), and on
 every later run. The drop of the 1.0 GHz grade was the same with and
 without them (1.2037% and 0.919%).
+
+The release run r19 ended as follows::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 1033 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=6117.5 wire_length_um=3.0479e+05 power_mw=63.482 period_ns=1
+     setup_slack_ns=0.042143 hold_slack_ns=0.007216 ...
+   SIGNOFF PASS citrine_ibc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and the recorded run r18 of the fast grade::
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 1012 s
+   SIGNOFF PASS citrine_ibc_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   signoff: 12 passed, 0 failed
 
 4. Equivalence
 ==============

@@ -315,9 +315,9 @@ fill) with its share of the free row area.
    * - r19
      - 362b2dc
      - GDS, release sign-off (release 1.3, 1.0 GHz)
-     - @R19@
+     - +42.1
      - 0
-     - @R19H@
+     - +7.2 (FF)
      - 6 (6 after repair)
      - 0 (deck passes)
      - 6,118 (52.0 with taps)
