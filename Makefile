@@ -411,14 +411,16 @@ hold-classes: $(FLOW_RESULTS)/6_final.def
 	@cat $(FLOW_WORK)/hold_classes.txt
 
 # Worst setup path of each class at one corner (a report for the run
-# records): PATHS_STAGE 3_place uses wires estimated from the placement.
+# records), with the enable slack of every clock gate: PATHS_STAGE 3_place
+# uses wires estimated from the placement. A gate without a timed enable
+# check fails the target.
 PATHS_CORNER ?= SS
 PATHS_STAGE  ?= 6_final
 path-classes: $(FLOW_RESULTS)/$(PATHS_STAGE).def
 	PATHS_LIBS="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_$(PATHS_CORNER)_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
 	PATHS_DB=$(FLOW_RESULTS)/$(PATHS_STAGE).odb \
 	PATHS_SPEF=$(if $(filter 6_final,$(PATHS_STAGE)),$(FLOW_RESULTS)/6_final.spef) \
-	PATHS_OUT=$(FLOW_WORK)/path_classes_$(PATHS_STAGE)_$(PATHS_CORNER).txt \
+	PATHS_OUT=$(FLOW_WORK)/path_classes_$(PATHS_STAGE)_$(PATHS_CORNER).txt PATHS_CORNER=$(PATHS_CORNER) \
 	$(ROUTER_SCRIPT) scripts/path_classes.tcl > $(FLOW_WORK)/path_classes.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/path_classes.log; exit 1; }
 	@cat $(FLOW_WORK)/path_classes_$(PATHS_STAGE)_$(PATHS_CORNER).txt
