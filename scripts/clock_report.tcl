@@ -196,8 +196,117 @@ foreach entry $macro_pins {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# A branch is every register reached from a gate's GCLK through buffers and
+# inverters. Arrivals are late rising-edge arrivals, so a branch's skew is
+# the spread of its own leaves without the early and late derates. A branch
+# without an arrival fails the report, because its registers go untimed: a
+# gate held closed does that, and so does OpenSTA with ENA or SE tied high.
+ruled "Gated branches (ps)"
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if { [llength $gates] == 0 } {
+  lappend failures "no clock gate (ICG*) in the design"
+}
+set register_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_pins [get_full_name $pin] 1
+}
+
+proc late_arrival { pin clock corner } {
+  with_output_to_variable text [list report_arrival -scene $corner $pin]
+  if { ![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late] } {
+    return ""
+  }
+  return $late
+}
+
+set branches {}
+foreach gate $gates {
+  set name      [get_full_name $gate]
+  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set gated     [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  set clock_names [lsort -unique [lmap clock [get_property $clock_pin clocks] { get_name $clock }]]
+  if { [llength $clock_names] != 1 } {
+    lappend failures "gate $name has [llength $clock_names] clocks at CLK"
+    continue
+  }
+  set leaves {}
+  set frontier [list $gated]
+  while { [llength $frontier] > 0 } {
+    set driver [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      if { [dict exists $register_pins [get_full_name $load]] } {
+        lappend leaves $load
+        continue
+      }
+      set cell [get_cells -of_objects $load]
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      if { [llength [get_pins -of_objects $cell -filter "direction == input"]] == 1 && [llength $outputs] == 1 } {
+        lappend frontier $outputs
+      }
+    }
+  }
+  if { [llength $leaves] == 0 } {
+    lappend failures "gate $name drives no register"
+    continue
+  }
+  lappend branches [list $name [lindex $clock_names 0] $clock_pin $leaves]
+}
+
+say [format "%-52s %-8s %-8s %6s %8s %8s %8s %8s" gate clock corner flops gate_clk min max skew]
+set summary {}
+foreach corner $corners {
+  set worst_skew ""
+  set latest ""
+  set flop_count 0
+  set timed 0
+  foreach branch $branches {
+    lassign $branch name clock clock_pin leaves
+    set gate_arrival [late_arrival $clock_pin $clock $corner]
+    set arrivals {}
+    foreach leaf $leaves {
+      set arrival [late_arrival $leaf $clock $corner]
+      if { $arrival ne "" } {
+        lappend arrivals $arrival
+      }
+    }
+    if { $gate_arrival eq "" || [llength $arrivals] < [llength $leaves] } {
+      set missing [expr { [llength $leaves] - [llength $arrivals] }]
+      set where [expr { $gate_arrival eq "" ? "CLK" : "$missing registers" }]
+      say [format "%-52s %-8s %-8s %6d  untimed: no %s arrival at %s" $name $clock $corner [llength $leaves] $clock $where]
+      lappend failures "gate $name: no $clock arrival at $where at $corner"
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set early [lindex $arrivals 0]
+    set late  [lindex $arrivals end]
+    set skew  [expr { $late - $early }]
+    incr flop_count [llength $leaves]
+    incr timed
+    say [format "%-52s %-8s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $name $clock $corner [llength $leaves] \
+      $gate_arrival $early $late $skew]
+    if { $worst_skew eq "" || $skew > [lindex $worst_skew 0] } {
+      set worst_skew [list $skew $name]
+    }
+    if { $latest eq "" || $late > [lindex $latest 0] } {
+      set latest [list $late $name]
+    }
+  }
+  if { $worst_skew ne "" } {
+    lappend summary [format "gated branches at %s: %d of %d gates timed, %d flops, worst skew %.1f ps (%s), latest %.1f ps (%s)" \
+      $corner $timed [llength $gates] $flop_count {*}$worst_skew {*}$latest]
+  }
+}
+say ""
+foreach line $summary {
+  say $line
+}
+
 close $::report
 if { [llength $failures] > 0 } {
   fail [join $failures "; "]
 }
-puts "CLOCK REPORT PASS: [llength $clocks] clocks, [llength $macro_pins] macro clock pins, $output"
+puts "CLOCK REPORT PASS: [llength $clocks] clocks, [llength $macro_pins] macro clock pins, [llength $branches] gated branches, $output"
