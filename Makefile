@@ -482,7 +482,7 @@ include mk/gating.mk
 
 help:
 	@echo "targets: views synth audit-synth place layout picture handoff handoff-check check-floorplan audit-place"
-	@echo "         bench-all model signoff-function signoff-early signoff ci gating-report"
+	@echo "         bench-all model signoff-function signoff-early signoff ci gating-report gating-check"
 
 FORCE:
 

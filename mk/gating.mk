@@ -11,6 +11,8 @@ GATING_SIGNOFF  := $(basename $(notdir $(SIGNOFF_CONFIG)))
 GATING_SECONDS  ?= 900
 GATING_LIBS      = $$(ls $(VIEWS_DIR)/asap7sc7p5t_*_TT_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib
 GATING_SOURCES  := tb/models/fakeram_256x64.sv model/citrine_model_pkg.sv tb/citrine_ibc_tb.sv
+GATING_LISTED   := doc/hold_groups.tsv
+GATING_CHECK    := $(BUILD)/gating_check
 
 # ----------------------------------------------------------------------------
 # Classes, workload activity, power and the report
@@ -49,6 +51,26 @@ gating-report: $(VT_WRAPPERS) $(VIEWS_DONE)
 	  --out $(GATING_DIR)/gating_report.txt > /dev/null
 	@grep -E '^(gated|hold|every_cycle|total|logic without|sign-off total|Candidates)' $(GATING_DIR)/gating_report.txt
 	@$(MAKE) --no-print-directory gating-cases
+	@$(MAKE) --no-print-directory gating-check-case GATING_CASE_CLASSES=$(GATING_DIR)/classes.tsv
+	@python3 scripts/gating.py check --classes $(GATING_DIR)/classes.tsv --listed $(GATING_LISTED) \
+	  > $(GATING_DIR)/gating_check.txt; status=$$?; cat $(GATING_DIR)/gating_check.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hold groups of the synthesized netlist against the listed ones
+# ----------------------------------------------------------------------------
+# The hold groups of the synthesized netlist can differ from the routed ones
+# by a few flops, because repair changes the cones around an enable. This
+# check is the early one, and gating-report judges the routed netlist.
+$(GATING_CHECK)/classes.tsv: $(SYNTH_NETLIST) $(VIEWS_DONE) scripts/gating.py
+	@mkdir -p $(@D)
+	python3 scripts/gating.py classify --netlist $(SYNTH_NETLIST) --views $(VIEWS_DIR) $(GATING_CLOCKS) \
+	  --macro fakeram_256x64 --out $@.part
+	@mv $@.part $@
+
+gating-check: $(GATING_CHECK)/classes.tsv
+	@$(MAKE) --no-print-directory gating-check-case GATING_CASE_CLASSES=$(GATING_CHECK)/classes.tsv
+	@python3 scripts/gating.py check --classes $(GATING_CHECK)/classes.tsv --listed $(GATING_LISTED) \
+	  > $(GATING_CHECK)/gating_check.txt; status=$$?; cat $(GATING_CHECK)/gating_check.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Kept bad input
@@ -66,4 +88,19 @@ gating-cases: $(VIEWS_DONE)
 	@rm -f $(GATING_DIR)/cases/data_clock.v
 	@echo "gating-cases: the flop clocked from a data net was left unclassified, as expected"
 
-.PHONY: gating-report gating-cases
+# Without the row of pass_bx and pass_by the check must fail, and name them.
+GATING_CASE_CLASSES ?= $(GATING_CHECK)/classes.tsv
+GATING_CASE_LOG      = $(dir $(GATING_CASE_CLASSES))cases/unlisted.log
+
+gating-check-case:
+	@test -s $(GATING_CASE_CLASSES) || { echo "gating-check-case: FAIL, $(GATING_CASE_CLASSES) is missing"; exit 1; }
+	@mkdir -p $(dir $(GATING_CASE_LOG))
+	@! python3 scripts/gating.py check --classes $(GATING_CASE_CLASSES) --listed tests/cases/gating_unlisted.tsv \
+	  > $(GATING_CASE_LOG) 2>&1 \
+	  || { echo "gating-check-case: FAIL, the check passed without the pass_bx row"; exit 1; }
+	@tail -1 $(GATING_CASE_LOG) | grep -qx "GATING CHECK FAIL" \
+	  && grep -Eq '^ +registers .*u_search\.u_sequencer\.pass_bx( |$$)' $(GATING_CASE_LOG) \
+	  || { echo "gating-check-case: FAIL, the check failed without naming pass_bx"; cat $(GATING_CASE_LOG); exit 1; }
+	@echo "gating-check-case: the check failed on the unlisted pass_bx group, as expected"
+
+.PHONY: gating-report gating-cases gating-check gating-check-case

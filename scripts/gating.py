@@ -758,6 +758,138 @@ def read_classes(path):
     return rows
 
 
+def hold_groups(rows):
+    """Hold flops of one clock that share one enable."""
+    groups = collections.defaultdict(list)
+    for row in rows:
+        if row["class"] == "hold":
+            groups[(row["enable"], row["clock"])].append(row)
+    return groups
+
+
+# ----------------------------------------------------------------------------
+# check
+# ----------------------------------------------------------------------------
+# Every hold group of group_bits or more must be listed, register by
+# register, in the table of groups that stay on a hold mux. The table is the
+# one that the specification includes, so it carries no comment lines.
+LISTED_HEADER = ["Registers", "Bits", "Reason"]
+REGISTER = re.compile(r"[A-Za-z_][A-Za-z0-9_]*(\[\d+\])*(\.[A-Za-z_][A-Za-z0-9_]*(\[\d+\])*)*")
+SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+INDEX = re.compile(r"\[\d+\]$")
+
+
+def base_name(instance):
+    name = SUFFIX.sub("", instance)
+    while INDEX.search(name):
+        name = INDEX.sub("", name)
+    return name
+
+
+def listed_name(instance, listed):
+    """The listed name that covers a flop, if any. A listed name may keep
+    leading indices of an array (slot_desc[0])."""
+    name = SUFFIX.sub("", instance)
+    while True:
+        if name in listed:
+            return name
+        if not INDEX.search(name):
+            return None
+        name = INDEX.sub("", name)
+
+
+def read_listed(path):
+    if not os.path.isfile(path):
+        raise GatingError("listed groups file %s is missing" % path)
+    entries = []
+    errors = []
+    first_line = {}
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if lines and lines[-1] == "":
+        lines.pop()
+    if not lines or lines[0].split("\t") != LISTED_HEADER:
+        errors.append("%s:1 header is not %s" % (path, " / ".join(LISTED_HEADER)))
+        lines = lines[:1]
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3:
+            errors.append("%s:%d has %d fields, not 3" % (path, number, len(fields)))
+            continue
+        registers, bits, reason = (field.strip() for field in fields)
+        names = registers.split()
+        bad = [name for name in names if not REGISTER.fullmatch(name)]
+        twice = [name for name in names if name in first_line]
+        if not names or bad:
+            errors.append("%s:%d register names can't be parsed: '%s'" % (path, number, registers))
+        elif twice:
+            errors.append("%s:%d %s is listed on line %d already" % (path, number, twice[0], first_line[twice[0]]))
+        elif not bits.isdigit() or int(bits) == 0:
+            errors.append("%s:%d bits '%s' is not a count" % (path, number, bits))
+        elif not reason or '"' in reason:
+            errors.append("%s:%d reason is empty or quoted" % (path, number))
+        else:
+            entries.append({"line": number, "registers": names, "bits": int(bits)})
+            for name in names:
+                first_line[name] = number
+    if errors:
+        for line in errors:
+            print("gating-check: UNPARSED %s" % line)
+        raise GatingError("unparsed lines in %s: %d" % (path, len(errors)))
+    return entries
+
+
+def check(arguments):
+    try:
+        rows = read_classes(arguments.classes)
+        entries = read_listed(arguments.listed)
+    except GatingError as error:
+        print("gating-check: FAIL %s" % error)
+        print("GATING CHECK FAIL")
+        return 1
+
+    listed = {name: entry for entry in entries for name in entry["registers"]}
+    matched = collections.Counter()
+    for row in rows:
+        if row["class"] == "hold":
+            name = listed_name(row["instance"], listed)
+            if name is not None:
+                matched[listed[name]["line"]] += 1
+
+    groups = hold_groups(rows)
+    large = sorted(((key, members) for key, members in groups.items() if len(members) >= arguments.group_bits),
+                   key=lambda item: (-len(item[1]), item[0]))
+    unlisted = []
+    for (enable, clock), members in large:
+        names = sorted({base_name(row["instance"]) for row in members})
+        missing = sorted({base_name(row["instance"]) for row in members
+                          if listed_name(row["instance"], listed) is None})
+        if missing:
+            unlisted.append((enable, clock, len(members), names, missing))
+
+    print("gating-check: %s, %d hold groups of %d bits or more, %d listed, %d unlisted of %d flops" % (
+        arguments.classes, len(large), arguments.group_bits, len(large) - len(unlisted), len(unlisted),
+        sum(group[2] for group in unlisted)))
+    for enable, clock, bits, names, missing in unlisted:
+        print("UNLISTED %5d bits of %-8s enable %s" % (bits, clock, enable))
+        print("               registers %s" % " ".join(names))
+        if missing != names:
+            print("               not listed %s" % " ".join(missing))
+    for entry in entries:
+        count = matched[entry["line"]]
+        if count == 0:
+            print("gating-check: WARNING %s:%d (%s) matches no hold flop" % (
+                arguments.listed, entry["line"], " ".join(entry["registers"])))
+        elif count != entry["bits"]:
+            print("gating-check: WARNING %s:%d lists %d bits, %d hold flops match" % (
+                arguments.listed, entry["line"], entry["bits"], count))
+    if unlisted:
+        print("GATING CHECK FAIL")
+        return 1
+    print("GATING CHECK PASS")
+    return 0
+
+
 # ----------------------------------------------------------------------------
 # bench
 # ----------------------------------------------------------------------------
@@ -1182,10 +1314,7 @@ def report(arguments):
                   if cells.get(cell_name) is not None and cells[cell_name].kind == "gate"]
     gate_cost = sum(power[name]["internal"] + power[name]["leakage"] for name in gate_cells) / len(gate_cells) \
         if gate_cells else 0.0
-    groups = collections.defaultdict(list)
-    for row in rows:
-        if row["class"] == "hold":
-            groups[(row["enable"], row["clock"])].append(row)
+    groups = hold_groups(rows)
     group_rows = []
     for (enable, clock), members in groups.items():
         if (enable, clock) not in duties:
@@ -1314,6 +1443,12 @@ def main():
     command.add_argument("--out", required=True)
     command.set_defaults(run=classify)
 
+    command = commands.add_parser("check")
+    command.add_argument("--classes", required=True)
+    command.add_argument("--listed", required=True)
+    command.add_argument("--group-bits", type=int, default=8)
+    command.set_defaults(run=check)
+
     command = commands.add_parser("bench")
     command.add_argument("--dir", required=True)
     command.add_argument("--netlist", required=True)
@@ -1352,11 +1487,11 @@ def main():
 
     arguments = parser.parse_args()
     try:
-        arguments.run(arguments)
+        status = arguments.run(arguments)
     except GatingError as error:
         print("gating: FAIL %s" % error, file=sys.stderr)
         return 1
-    return 0
+    return status or 0
 
 
 if __name__ == "__main__":
