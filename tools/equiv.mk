@@ -25,6 +25,13 @@ EQUIV_RUN = mkdir -p $(2) && tclsh tools/equiv/equiv.tcl -netlist $(1) -dir $(2)
 EQUIV_PAIRED = mkdir -p $(3) && tclsh tools/equiv/equiv.tcl -golden $(1) -netlist $(2) -dir $(3) \
                -wall $(EQUIV_WALL_S) -gatesyn "$(GATESYN)" -eqcheck "$(EQCHECK)"
 
+# $(call EQUIV_RTL,GOLDEN_RTL,RTL,FOLDER): the RTL lowered to gates against
+# the frozen RTL. EQUIV_RTL_GATES=as_enables lets a library clock gate stand
+# for the enable of its flops, an assumption that the pass line must name.
+EQUIV_RTL_GATES ?= as_cells
+EQUIV_RTL = mkdir -p $(3) && tclsh tools/equiv/equiv_rtl.tcl -golden $(1) -rtl $(2) -dir $(3) \
+            -wall $(EQUIV_WALL_S) -gates $(EQUIV_RTL_GATES) -gatesyn "$(GATESYN)" -eqcheck "$(EQCHECK)"
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
