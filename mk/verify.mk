@@ -139,6 +139,42 @@ equiv-final: $(FLOW_RESULTS)/6_final.def $(SYNTH_NETLIST)
 	@echo "equiv-final: crossed ready outputs found different; the lane adder case parted at $$(wc -l < $(EQUIV_FINAL_DIR)/case/proof/differ.txt) partial sum inputs of lane 0, changed cell $$(cut -d: -f1 $(EQUIV_FINAL_DIR)/case/changed.txt)"
 
 # ----------------------------------------------------------------------------
+# Equivalence of the RTL with the frozen RTL
+# ----------------------------------------------------------------------------
+# The RTL of the checkout, lowered to generic gates ahead of gate-level
+# optimisation and mapping, is proven equal at every output to the RTL frozen
+# at RTL_FREEZE, which git takes from the clone. In the bad case the lambda working register of the
+# ring sits behind a clock gate whose enable comes a ring_clk cycle late, and
+# the proof must find it different, not merely fail to answer.
+RTL_FREEZE    ?= 9cf9b59
+EQUIV_RTL_DIR ?= $(VERIFY_DIR)/equiv_rtl
+RTL_GOLDEN    := $(EQUIV_RTL_DIR)/golden/rtl
+RTL_LATE_CASE := tests/cases/equiv_rtl_late_enable.patch
+
+equiv-rtl-golden:
+	@git cat-file -e '$(RTL_FREEZE)^{commit}' 2>/dev/null \
+	  || { echo "equiv-rtl: commit $(RTL_FREEZE) of the frozen RTL is not in this clone, fetch it first"; exit 1; }
+	rm -rf $(EQUIV_RTL_DIR)/golden
+	mkdir -p $(EQUIV_RTL_DIR)/golden
+	git archive $(RTL_FREEZE) rtl | tar -x -C $(EQUIV_RTL_DIR)/golden
+
+equiv-rtl: equiv-rtl-golden views
+	$(call EQUIV_RTL,$(RTL_GOLDEN),rtl,$(EQUIV_RTL_DIR)/proof)
+	@$(MAKE) --no-print-directory equiv-rtl-case
+	@echo "equiv-rtl: the RTL is equal to the RTL of $(RTL_FREEZE) at every output, and the late enable case was found different"
+
+equiv-rtl-case: equiv-rtl-golden views
+	rm -rf $(EQUIV_RTL_DIR)/case
+	mkdir -p $(EQUIV_RTL_DIR)/case
+	cp -r rtl $(EQUIV_RTL_DIR)/case/
+	patch -p1 --fuzz=0 -d $(EQUIV_RTL_DIR)/case < $(RTL_LATE_CASE) > $(EQUIV_RTL_DIR)/case/patch.log 2>&1 \
+	  || { echo "equiv-rtl-case: $(RTL_LATE_CASE) does not apply, see $(EQUIV_RTL_DIR)/case/patch.log"; exit 1; }
+	! { $(call EQUIV_RTL,$(RTL_GOLDEN),$(EQUIV_RTL_DIR)/case/rtl,$(EQUIV_RTL_DIR)/case/proof); }
+	@grep -qx different $(EQUIV_RTL_DIR)/case/proof/outcome.txt \
+	  || { echo "equiv-rtl-case: expected the proof to find a difference, it ended as $$(cat $(EQUIV_RTL_DIR)/case/proof/outcome.txt)"; exit 1; }
+	@echo "equiv-rtl-case: the late enable was found different"
+
+# ----------------------------------------------------------------------------
 # Kept bad inputs
 # ----------------------------------------------------------------------------
 # Each check is run on its bad input from tests/cases and must fail there,
@@ -157,4 +193,4 @@ verify-cases: $(SYNTH_NETLIST) $(VT_WRAPPERS)
 	grep -q 'SCAN FAIL: 1 of 8 chains' $(CASES_DIR)/scan/scan_shift.log
 	@echo "verify-cases: 3 bad inputs, each failed as expected"
 
-.PHONY: reset-xcheck scan-shift verify-cases equiv-final
+.PHONY: reset-xcheck scan-shift verify-cases equiv-final equiv-rtl equiv-rtl-golden equiv-rtl-case
