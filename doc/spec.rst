@@ -1314,3 +1314,178 @@ groups of 2,471 flops would save 1.86 mW (9.3%), 0.65 mW of it in the two
 crossbar groups (``runs/r17_release_1_3.rst``, section 7). No RTL change is
 made in release 1.3, and the groups are a listed finding for the next
 release.
+
+13.4 Gating plan of release 1.4
+-------------------------------
+
+Release 1.4 puts every hold group of 8 bits or more behind
+``citrine_clock_gate`` and removes its hold mux. The function at every port
+and in every cycle is that of the RTL of 9cf9b59, which ``make equiv-rtl``
+proves (section 11.4). The gates follow five rules.
+
+- Enable. A gate's enable is the condition under which release 1.3 loaded
+  the group, in the same cycle, so that it stands at the gate in the cycle
+  before the edge that loads the registers. The ICG latches it while clk is
+  low, and the timer checks it against the rising edge at the gate's own CLK
+  pin, which the tree delivers earlier than the flops behind it by the
+  gated branch's insertion. Every enable comes from registers. Where release
+  1.3 took a term from an input port into the condition, the term moves into
+  the data and leaves the enable (tracker rows below).
+- Size. A gate drives at most 64 flops, taken along one word of the group
+  (a bank word, a window row, a field set), so that its flops lie together
+  and the tree builder balances the branch with one or two buffer levels
+  below the gate, as it does for the 64-flop capture words of release 1.3
+  (worst branch skew 15.4 ps at SS in run r17). A larger group gets several
+  gates on one enable. The gates of release 1.3 keep their size, because
+  their branches (up to 852 flops behind a lane stage gate) were balanced
+  within that skew.
+- Placement. A gate is an ordinary cell and is placed by global placement
+  between its enable register and its flops. ``make clock-report`` gives the
+  insertion and skew of every gated branch, and ``make path-classes`` the
+  enable slack of every gate (class gate_enable).
+- Scan. Every gate takes scan_en as its test enable. In shift mode scan_en
+  is 1 and every gate passes clk, so every flop shifts each cycle. In the
+  capture cycle scan_en is 0 and each gate follows its functional enable,
+  as the hold mux did. The scan shift simulation of the routed netlist
+  (``make scan-shift-final``) shifts every chain through the gates.
+- Reset. A register cleared by a synchronous reset behind a closed gate
+  would keep its old value, so the reset is ORed into the enable of each
+  gated register that has one. The cases are the tracker rows and owners
+  (core reset) and the ring's working registers (ring_rst). Every other
+  gated register has no reset, as in release 1.3, and its flops hold an
+  unknown value until their first load, which is also what the hold mux gave.
+
+Release 1.4 adds 65 gates to the 34 of release 1.3. In the synthesized
+netlist 7,163 flops are then gated, 156 hold through a mux and 816 are
+loaded every cycle (``make gating-check``). The following table gives the
+new gates by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 10 36
+
+   * - Registers (bits)
+     - Enable (source)
+     - Gates x flops
+     - Notes
+   * - crossbar x1_rows (512)
+     - c_load (register)
+     - 8 x 64
+     - one gate per bank word
+   * - crossbar x2_window (512)
+     - x1_load (register)
+     - 8 x 64
+     - one gate per member and window row
+   * - crossbar x1_token, x1_shift (52)
+     - c_valid (register)
+     - 1 x 52
+     -
+   * - crossbar x2_token (34)
+     - x1_valid (register)
+     - 1 x 34
+     -
+   * - reference unit m_token, m_offset, m_rotate (40)
+     - v_valid (register)
+     - 1 x 40
+     -
+   * - reference unit c_token, c_select, c_offset (45)
+     - m_valid (register)
+     - 1 x 45
+     -
+   * - issue bank_addr (64)
+     - wr_pending or g_valid (registers, one gate)
+     - 1 x 64
+     - data picks the write address when wr_pending
+   * - issue bank_wdata (64); store_region, store_block, store_cancel (9)
+     - wr_pending (register)
+     - 1 x 64, 1 x 9
+     - one 73-bit group split by field
+   * - issue v_token, v_offset, v_rotate (40)
+     - g_valid and not wr_pending (registers)
+     - 1 x 40
+     -
+   * - tracker coded map (64)
+     - rst, adv or a store to the row (registers, about four levels)
+     - 8 x 8
+     - one gate per block row; release 1.3 also held a row on ref_adv
+       (350 ps input), which now clears the row's data term instead
+   * - tracker owner, k (10)
+     - rst or adv (registers)
+     - 1 x 10
+     - reset in the enable
+   * - command held fields (29) and predictor vectors (36)
+     - capture (register, a copy of not held)
+     - 1 x 29, 1 x 36
+     - cmd_valid reaches only the D pin of capture
+   * - sequencer descriptor srch_desc and cur_* (167)
+     - state is idle (state register, one compare)
+     - 1 x 55, 2 x 38, 1 x 36
+     - context, two predictors, descriptor
+   * - sequencer walk_final, walk_empty, walk_vy, walk_by (21)
+     - row_pop (clip queue and walker registers, about ten levels)
+     - 1 x 21
+     -
+   * - sequencer walk_vx, walk_xr, walk_count (28)
+     - walk_emit or a row waiting with no walk (about four levels)
+     - 1 x 28
+     - equal to row_pop or walk_emit, without the count compare
+   * - sequencer pass_vx, pass_vy (18)
+     - surv_load (about five levels)
+     - 1 x 18
+     -
+   * - clip walk_vy, walk_top, walk_left (24)
+     - start or walk_issue (registers)
+     - 1 x 24
+     -
+   * - clip entry_* of each entry (4 x 46)
+     - store to the entry (row_pop and write_ptr)
+     - 4 x 46
+     -
+   * - search issue entry of each slot (2 x 57)
+     - store to the entry (push, count, g_ready)
+     - 2 x 57
+     - 64 bits in the RTL, 7 constant
+   * - search issue g_token, group_last, group_release (63)
+     - load (as the entries)
+     - 1 x 63
+     - half, last and org_release load apart and stay
+   * - rate slot_desc of each slot (2 x 34)
+     - srch_start to the slot (sequencer registers)
+     - 2 x 34
+     - slot_size16 in the ranker (1 bit) stays
+   * - pair held_slot, held_gid, held_half, held_ok, held_sum (44)
+     - a data token without its partner (stage 5 registers, an 8-bit compare)
+     - 1 x 44
+     -
+   * - pair cand_cost (40); cand_vx, cand_vy, cand_pass, cand_slot (30)
+     - a data token (stage 5 registers)
+     - 1 x 40, 1 x 30
+     - 70 bits at four lanes
+   * - ranker hold_* (41)
+     - hold free and a candidate beyond the inserts (registers)
+     - 1 x 41
+     -
+   * - ranker ins_cost (20); ins_vx, ins_vy, ins_pass, ins_slot (21)
+     - hold busy or a candidate to insert (registers)
+     - 1 x 20, 1 x 21
+     - split as at six lanes
+   * - result res_tag, res_rank, res_empty, res_last, res_vx, res_vy,
+       res_cost (51)
+     - load or rst (result registers and the res_ready input)
+     - 1 x 51
+     - reset in the enable; the only enable with an input port in its cone
+   * - ring working registers, six fields (6 x 8, ring_clk)
+     - a ring write to the field or ring_rst (ring_in ports, 4 ns budget)
+     - 6 x 8
+     - reset in the enable
+
+The groups in the following table stay on a hold mux, for the reason given.
+``make gating-check`` (synthesized netlist) and ``make gating-report``
+(routed netlist) fail on a hold group of 8 bits or more that the table does
+not list.
+
+.. csv-table::
+   :file: hold_groups.tsv
+   :delim: tab
+   :header-rows: 1
+   :widths: 50 10 40
