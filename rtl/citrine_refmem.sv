@@ -83,6 +83,7 @@ module citrine_refmem
   refmem_tracker u_tracker (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .strobe_in        (strobe_in),
     .strobe_region    (ref_adv_region),
     .strobe_new_ctu   (ref_adv_new_ctu),
@@ -112,6 +113,7 @@ module citrine_refmem
   refmem_issue u_issue (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .g_valid      (g_valid),
     .g_token      (g_token),
     .slot_age     (slot_age),
@@ -170,12 +172,19 @@ module citrine_refmem
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (v_valid) begin
-      m_token  <= v_token;
-      m_rotate <= v_rotate;
-      m_offset <= v_offset;
-    end
+  logic m_clk;
+
+  citrine_clock_gate u_m_gate (
+    .clk_in      (clk),
+    .enable      (v_valid),
+    .test_enable (scan_en),
+    .clk_out     (m_clk)
+  );
+
+  always_ff @(posedge m_clk) begin
+    m_token  <= v_token;
+    m_rotate <= v_rotate;
+    m_offset <= v_offset;
   end
 
   // --------------------------------------------------------------------------
@@ -208,12 +217,19 @@ module citrine_refmem
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m_valid) begin
-      c_token  <= m_token;
-      c_select <= 8'd1 << m_rotate;
-      c_offset <= m_offset;
-    end
+  logic c_clk;
+
+  citrine_clock_gate u_c_gate (
+    .clk_in      (clk),
+    .enable      (m_valid),
+    .test_enable (scan_en),
+    .clk_out     (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
+    c_token  <= m_token;
+    c_select <= 8'd1 << m_rotate;
+    c_offset <= m_offset;
   end
 
   // --------------------------------------------------------------------------
@@ -222,6 +238,7 @@ module citrine_refmem
   refmem_crossbar u_crossbar (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .c_valid   (c_valid),
     .c_load    (c_load),
     .c_token   (c_token),

@@ -7,6 +7,7 @@ module refmem_crossbar
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   c_valid,
   input  logic                   c_load,
@@ -25,8 +26,8 @@ module refmem_crossbar
   // --------------------------------------------------------------------------
   // c_select marks the bank that holds the top-left word. Row j of the
   // segment is the word 2j (left) and 2j + 1 (right) banks after it.
-  // The load enables are registered a stage early because each drives 512
-  // flip-flops.
+  // The load enables are registered a stage early because each drives the
+  // enables of eight clock gates.
   logic [BANKS-1:0][63:0] unskewed;
   logic                   x1_valid;
   logic                   x1_load;
@@ -53,19 +54,37 @@ module refmem_crossbar
     end
   end
 
+  // X1 token and shifts
+  logic x1_token_clk;
+
+  citrine_clock_gate u_x1_token_gate (
+    .clk_in      (clk),
+    .enable      (c_valid),
+    .test_enable (scan_en),
+    .clk_out     (x1_token_clk)
+  );
+
   // member m starts offset + m samples into the segment, at most 8
-  always_ff @(posedge clk) begin
-    if (c_valid) begin
-      x1_token <= c_token;
-      for (int m = 0; m < GROUP; m++) begin
-        x1_shift[m] <= 9'(9'd1 << (4'(c_offset) + 4'(m)));
-      end
+  always_ff @(posedge x1_token_clk) begin
+    x1_token <= c_token;
+    for (int m = 0; m < GROUP; m++) begin
+      x1_shift[m] <= 9'(9'd1 << (4'(c_offset) + 4'(m)));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c_load) begin
-      x1_rows <= unskewed;
+  // X1 rows, one gate per bank word
+  for (genvar i = 0; i < BANKS; i++) begin : g_x1_word
+    logic word_clk;
+
+    citrine_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (c_load),
+      .test_enable (scan_en),
+      .clk_out     (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      x1_rows[i / 2][64 * (i % 2) +: 64] <= unskewed[i];
     end
   end
 
@@ -93,15 +112,35 @@ module refmem_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (x1_valid) begin
-      x2_token <= x1_token;
-    end
+  // X2 token
+  logic x2_token_clk;
+
+  citrine_clock_gate u_x2_token_gate (
+    .clk_in      (clk),
+    .enable      (x1_valid),
+    .test_enable (scan_en),
+    .clk_out     (x2_token_clk)
+  );
+
+  always_ff @(posedge x2_token_clk) begin
+    x2_token <= x1_token;
   end
 
-  always_ff @(posedge clk) begin
-    if (x1_load) begin
-      x2_window <= window;
+  // X2 window, one gate per member row
+  for (genvar m = 0; m < GROUP; m++) begin : g_x2_member
+    for (genvar j = 0; j < 4; j++) begin : g_row
+      logic row_clk;
+
+      citrine_clock_gate u_gate (
+        .clk_in      (clk),
+        .enable      (x1_load),
+        .test_enable (scan_en),
+        .clk_out     (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        x2_window[m][j] <= window[m][j];
+      end
     end
   end
 

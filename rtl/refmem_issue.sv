@@ -7,6 +7,7 @@ module refmem_issue
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
 
   input  logic                       g_valid,
   input  group_t                     g_token,
@@ -101,18 +102,39 @@ module refmem_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Bank addresses
+  logic addr_load;
+  logic addr_clk;
+
+  assign addr_load = wr_pending | g_valid;
+
+  citrine_clock_gate u_addr_gate (
+    .clk_in      (clk),
+    .enable      (addr_load),
+    .test_enable (scan_en),
+    .clk_out     (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
     if (wr_pending) begin
       bank_addr <= {BANKS{wr_word}};
-    end else if (g_valid) begin
+    end else begin
       bank_addr <= read_addr;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_pending) begin
-      bank_wdata <= wr_data;
-    end
+  // Write data
+  logic wdata_clk;
+
+  citrine_clock_gate u_wdata_gate (
+    .clk_in      (clk),
+    .enable      (wr_pending),
+    .test_enable (scan_en),
+    .clk_out     (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    bank_wdata <= wr_data;
   end
 
   // --------------------------------------------------------------------------
@@ -126,22 +148,29 @@ module refmem_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (token_moves) begin
-      v_token.read        <= g_token.read;
-      v_token.slot        <= g_token.slot;
-      v_token.gid         <= g_token.gid;
-      v_token.half        <= g_token.half;
-      v_token.pass        <= g_token.pass;
-      v_token.ok          <= member_ok;
-      v_token.vx          <= g_token.vx;
-      v_token.vy          <= g_token.vy;
-      v_token.org_buf     <= g_token.org_buf;
-      v_token.org_release <= g_token.org_release;
-      v_token.last        <= g_token.last;
-      v_rotate            <= rotate;
-      v_offset            <= read_x[2:0];
-    end
+  logic token_clk;
+
+  citrine_clock_gate u_token_gate (
+    .clk_in      (clk),
+    .enable      (token_moves),
+    .test_enable (scan_en),
+    .clk_out     (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    v_token.read        <= g_token.read;
+    v_token.slot        <= g_token.slot;
+    v_token.gid         <= g_token.gid;
+    v_token.half        <= g_token.half;
+    v_token.pass        <= g_token.pass;
+    v_token.ok          <= member_ok;
+    v_token.vx          <= g_token.vx;
+    v_token.vy          <= g_token.vy;
+    v_token.org_buf     <= g_token.org_buf;
+    v_token.org_release <= g_token.org_release;
+    v_token.last        <= g_token.last;
+    v_rotate            <= rotate;
+    v_offset            <= read_x[2:0];
   end
 
   // --------------------------------------------------------------------------
@@ -155,12 +184,19 @@ module refmem_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_pending) begin
-      store_region <= wr_region;
-      store_block  <= wr_block;
-      store_cancel <= wr_cancel | strobe_in;
-    end
+  logic store_clk;
+
+  citrine_clock_gate u_store_gate (
+    .clk_in      (clk),
+    .enable      (wr_pending),
+    .test_enable (scan_en),
+    .clk_out     (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_region <= wr_region;
+    store_block  <= wr_block;
+    store_cancel <= wr_cancel | strobe_in;
   end
 
 endmodule

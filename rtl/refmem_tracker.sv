@@ -7,6 +7,7 @@ module refmem_tracker
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
 
   input  logic       strobe_in,
   input  logic [1:0] strobe_region,
@@ -76,26 +77,68 @@ module refmem_tracker
   assign strobe_error = adv & ~adv_new_ctu & (trk.owner[adv_region] == OWN_CUR);
 
   // store_cancel already holds every strobe sampled before this edge
-  assign coded_set = store_row7 & ~store_cancel & ~strobe_in & (store_region == trk.k);
+  assign coded_set = store_row7 & ~store_cancel & (store_region == trk.k);
 
   // --------------------------------------------------------------------------
   // Tracker registers
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      trk.owner  <= {4{OWN_NONE}};
-      trk.k      <= 2'd0;
-      trk.coded  <= 64'd0;
       err_strobe <= 1'b0;
     end else begin
-      if (adv) begin
-        trk.owner <= owner_next;
-        trk.k     <= adv_region;
-        trk.coded <= 64'd0;
-      end else if (coded_set) begin
-        trk.coded[store_block] <= 1'b1;
-      end
       err_strobe <= (err_strobe & ~err_clear) | strobe_error;
+    end
+  end
+
+  // Owners and current region
+  logic region_load;
+  logic owner_clk;
+
+  assign region_load = rst | adv;
+
+  citrine_clock_gate u_owner_gate (
+    .clk_in      (clk),
+    .enable      (region_load),
+    .test_enable (scan_en),
+    .clk_out     (owner_clk)
+  );
+
+  always_ff @(posedge owner_clk) begin
+    if (rst) begin
+      trk.owner <= {4{OWN_NONE}};
+      trk.k     <= 2'd0;
+    end else begin
+      trk.owner <= owner_next;
+      trk.k     <= adv_region;
+    end
+  end
+
+  // Coded map, one gate per block row. A strobe arriving in the same cycle
+  // blocks the set through the data, not the gate enable, to keep the
+  // strobe port out of the enable path.
+  logic [7:0] column_set;
+
+  assign column_set = strobe_in ? 8'd0 : 8'd1 << store_block[2:0];
+
+  for (genvar r = 0; r < 8; r++) begin : g_coded_row
+    logic row_load;
+    logic row_clk;
+
+    assign row_load = region_load | (coded_set & (store_block[5:3] == 3'(r)));
+
+    citrine_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (row_load),
+      .test_enable (scan_en),
+      .clk_out     (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (region_load) begin
+        trk.coded[8 * r +: 8] <= 8'd0;
+      end else begin
+        trk.coded[8 * r +: 8] <= trk.coded[8 * r +: 8] | column_set;
+      end
     end
   end
 
