@@ -66,6 +66,7 @@ module citrine_search
   search_command u_command (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
     .cmd_data         (cmd_data),
@@ -188,6 +189,7 @@ module citrine_search
   search_sequencer u_sequencer (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .held             (held),
     .held_tag         (held_tag),
     .held_size16      (held_size16),
@@ -254,6 +256,7 @@ module citrine_search
   search_clip u_clip (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .trk          (trk),
     .start        (clip_start),
     .start_raster (plan_raster),
@@ -283,6 +286,7 @@ module citrine_search
   search_issue u_issue (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push       (push),
     .push_group (push_group),
     .queue_full (queue_full),

@@ -7,6 +7,7 @@ module search_clip
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  track_t      trk,
 
@@ -62,6 +63,7 @@ module search_clip
   logic [6:0]  walk_top;
   logic [7:0]  walk_left;
   logic        walk_issue;
+  logic        walk_clk;
   logic [2:0]  fifo_count;
   logic [2:0]  in_flight;
 
@@ -82,12 +84,19 @@ module search_clip
     end
   end
 
-  always_ff @(posedge clk) begin
+  citrine_clock_gate u_walk_gate (
+    .clk_in      (clk),
+    .enable      (start | walk_issue),
+    .test_enable (scan_en),
+    .clk_out     (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
     if (start) begin
       walk_vy   <= start_vy;
       walk_top  <= start_top;
       walk_left <= start_rows;
-    end else if (walk_issue) begin
+    end else begin
       walk_vy   <= walk_vy + 9'sd1;
       walk_top  <= walk_top + 7'd1;
       walk_left <= walk_left - 8'd1;
@@ -355,15 +364,27 @@ module search_clip
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      entry_final[write_ptr] <= s4_final;
-      entry_empty[write_ptr] <= ~s4_ok;
-      entry_vy[write_ptr]    <= s4_vy;
-      entry_top[write_ptr]   <= s4_top;
-      entry_vx[write_ptr]    <= span_vx;
-      entry_xr[write_ptr]    <= s4_lo;
-      entry_count[write_ptr] <= span_width[8:0];
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = store & (write_ptr == 2'(i));
+
+    citrine_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_final[i] <= s4_final;
+      entry_empty[i] <= ~s4_ok;
+      entry_vy[i]    <= s4_vy;
+      entry_top[i]   <= s4_top;
+      entry_vx[i]    <= span_vx;
+      entry_xr[i]    <= s4_lo;
+      entry_count[i] <= span_width[8:0];
     end
   end
 

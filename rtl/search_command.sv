@@ -7,6 +7,7 @@ module search_command
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -69,30 +70,49 @@ module search_command
   assign cmd_ready = ready_q & ~rst;
 
   // The fields follow cmd_data while no command is held and freeze on the
-  // transfer, which keeps the 450 ps input off the enables of 65 flops. The
-  // enable is a copy of ~held, so that held itself drives few loads.
+  // transfer, which keeps the 450 ps input off the gate enables. The enable
+  // is a copy of ~held, so that held itself drives few loads.
   logic capture;
+  logic block_clk;
+  logic vector_clk;
 
   always_ff @(posedge clk) begin
     capture <= ~held_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      held_tag       <= cmd_data[7:0];
-      held_size16    <= cmd_data[8];
-      held_x8        <= cmd_data[12:9];
-      held_y8        <= cmd_data[16:13];
-      held_prev_en   <= cmd_data[17];
-      held_npred     <= cmd_data[19:18];
-      held_p0x       <= cmd_data[28:20];
-      held_p0y       <= cmd_data[37:29];
-      held_p1x       <= cmd_data[46:38];
-      held_p1y       <= cmd_data[55:47];
-      held_w8        <= cmd_data[59:56];
-      held_h8        <= cmd_data[63:60];
-      held_malformed <= malformed;
-    end
+  citrine_clock_gate u_block_gate (
+    .clk_in      (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .clk_out     (block_clk)
+  );
+
+  citrine_clock_gate u_vector_gate (
+    .clk_in      (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .clk_out     (vector_clk)
+  );
+
+  // block fields
+  always_ff @(posedge block_clk) begin
+    held_tag       <= cmd_data[7:0];
+    held_size16    <= cmd_data[8];
+    held_x8        <= cmd_data[12:9];
+    held_y8        <= cmd_data[16:13];
+    held_prev_en   <= cmd_data[17];
+    held_npred     <= cmd_data[19:18];
+    held_w8        <= cmd_data[59:56];
+    held_h8        <= cmd_data[63:60];
+    held_malformed <= malformed;
+  end
+
+  // predictor vectors
+  always_ff @(posedge vector_clk) begin
+    held_p0x <= cmd_data[28:20];
+    held_p0y <= cmd_data[37:29];
+    held_p1x <= cmd_data[46:38];
+    held_p1y <= cmd_data[55:47];
   end
 
   // ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module search_issue
 (
   input  logic    clk,
   input  logic    rst,
+  input  logic    scan_en,
 
   input  logic    push,
   input  group_t  push_group,
@@ -53,9 +54,21 @@ module search_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      entry[write_ptr] <= push_group;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = store & (write_ptr == i[0]);
+
+    citrine_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= push_group;
     end
   end
 
@@ -93,6 +106,7 @@ module search_issue
     end
   end
 
+  // token flags
   always_ff @(posedge clk) begin
     if (advance) begin
       if (second_half) begin
@@ -100,15 +114,40 @@ module search_issue
         g_token.last        <= group_last;
         g_token.org_release <= group_release;
       end else if (load) begin
-        g_token             <= source;
-        g_token.gid         <= gid;
         g_token.half        <= 1'b0;
         g_token.last        <= source.last & ~source.read;
         g_token.org_release <= source.org_release & ~source.read;
-        group_last          <= source.last;
-        group_release       <= source.org_release;
       end
     end
+  end
+
+  // token fields
+  logic token_clk;
+
+  citrine_clock_gate u_token_gate (
+    .clk_in      (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .clk_out     (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    g_token.read    <= source.read;
+    g_token.slot    <= source.slot;
+    g_token.gid     <= gid;
+    g_token.pass    <= source.pass;
+    g_token.size16  <= source.size16;
+    g_token.prev_en <= source.prev_en;
+    g_token.ctu_w8  <= source.ctu_w8;
+    g_token.ctu_h8  <= source.ctu_h8;
+    g_token.bx      <= source.bx;
+    g_token.by      <= source.by;
+    g_token.member  <= source.member;
+    g_token.vx      <= source.vx;
+    g_token.vy      <= source.vy;
+    g_token.org_buf <= source.org_buf;
+    group_last      <= source.last;
+    group_release   <= source.org_release;
   end
 
 endmodule

@@ -7,6 +7,7 @@ module search_sequencer
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  held,
   input  logic [7:0]            held_tag,
@@ -110,6 +111,11 @@ module search_sequencer
   pos_t        cur_p1_by;
 
   logic        can_start;
+  logic        idle;
+  logic        context_clk;
+  logic        pred0_clk;
+  logic        pred1_clk;
+  logic        desc_clk;
 
   assign can_start = (state == ST_IDLE) & held & plan_valid & cfg_valid &
                      slot_free[next_slot] &
@@ -118,30 +124,60 @@ module search_sequencer
   assign clip_start = can_start;
 
   // The context follows the waiting command while the sequencer is idle and
-  // freezes at the start, so the start term drives no data enables.
-  always_ff @(posedge clk) begin
-    if (state == ST_IDLE) begin
-      cur_slot      <= next_slot;
-      cur_malformed <= held_malformed;
-      cur_size16    <= held_size16 & ~held_malformed;
-      cur_prev_en   <= held_prev_en;
-      cur_w8        <= held_w8;
-      cur_h8        <= held_h8;
-      cur_blk_x     <= pos_t'({held_x8, 3'd0});
-      cur_blk_y     <= pos_t'({held_y8, 3'd0});
-      cur_npred     <= plan_npred;
-      cur_raster    <= plan_raster;
-      cur_xr_min    <= plan_xr_min;
-      cur_xr_max    <= plan_xr_max;
-      cur_p0x       <= held_p0x;
-      cur_p0y       <= held_p0y;
-      cur_p1x       <= held_p1x;
-      cur_p1y       <= held_p1y;
-      cur_p0_bx     <= plan_p0_bx;
-      cur_p0_by     <= plan_p0_by;
-      cur_p1_bx     <= plan_p1_bx;
-      cur_p1_by     <= plan_p1_by;
-    end
+  // freezes at the start, so the start term drives no gate enables.
+  assign idle = state == ST_IDLE;
+
+  citrine_clock_gate u_context_gate (
+    .clk_in      (clk),
+    .enable      (idle),
+    .test_enable (scan_en),
+    .clk_out     (context_clk)
+  );
+
+  citrine_clock_gate u_pred0_gate (
+    .clk_in      (clk),
+    .enable      (idle),
+    .test_enable (scan_en),
+    .clk_out     (pred0_clk)
+  );
+
+  citrine_clock_gate u_pred1_gate (
+    .clk_in      (clk),
+    .enable      (idle),
+    .test_enable (scan_en),
+    .clk_out     (pred1_clk)
+  );
+
+  // block and window
+  always_ff @(posedge context_clk) begin
+    cur_slot      <= next_slot;
+    cur_malformed <= held_malformed;
+    cur_size16    <= held_size16 & ~held_malformed;
+    cur_prev_en   <= held_prev_en;
+    cur_w8        <= held_w8;
+    cur_h8        <= held_h8;
+    cur_blk_x     <= pos_t'({held_x8, 3'd0});
+    cur_blk_y     <= pos_t'({held_y8, 3'd0});
+    cur_npred     <= plan_npred;
+    cur_raster    <= plan_raster;
+    cur_xr_min    <= plan_xr_min;
+    cur_xr_max    <= plan_xr_max;
+  end
+
+  // predictor 0
+  always_ff @(posedge pred0_clk) begin
+    cur_p0x   <= held_p0x;
+    cur_p0y   <= held_p0y;
+    cur_p0_bx <= plan_p0_bx;
+    cur_p0_by <= plan_p0_by;
+  end
+
+  // predictor 1
+  always_ff @(posedge pred1_clk) begin
+    cur_p1x   <= held_p1x;
+    cur_p1y   <= held_p1y;
+    cur_p1_bx <= plan_p1_bx;
+    cur_p1_by <= plan_p1_by;
   end
 
   // ---------------------------------------------------------------------------
@@ -155,15 +191,20 @@ module search_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ST_IDLE) begin
-      srch_desc.slot   <= next_slot;
-      srch_desc.tag    <= held_tag;
-      srch_desc.size16 <= held_size16 & ~held_malformed;
-      srch_desc.lambda <= plan_lambda;
-      srch_desc.p0x    <= held_p0x;
-      srch_desc.p0y    <= held_p0y;
-    end
+  citrine_clock_gate u_desc_gate (
+    .clk_in      (clk),
+    .enable      (idle),
+    .test_enable (scan_en),
+    .clk_out     (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk) begin
+    srch_desc.slot   <= next_slot;
+    srch_desc.tag    <= held_tag;
+    srch_desc.size16 <= held_size16 & ~held_malformed;
+    srch_desc.lambda <= plan_lambda;
+    srch_desc.p0x    <= held_p0x;
+    srch_desc.p0y    <= held_p0y;
   end
 
   // Slots alternate, so the ranker returns searches in command order. Two
@@ -227,6 +268,9 @@ module search_sequencer
   logic [3:0]  word_room;
   logic        walk_emit;
   logic        walk_done;
+  logic        walk_step;
+  logic        walk_row_clk;
+  logic        walk_step_clk;
 
   // A group is cut short where member 0 lies more than 9 - GROUP samples into
   // its word, so that every member stays in the 16-sample segment of one read.
@@ -246,6 +290,10 @@ module search_sequencer
   assign walk_done = walk_empty | (walk_count == group_size);
   assign row_pop   = row_valid & (~walk_valid | (walk_emit & walk_done));
 
+  // This equals row_pop | walk_emit. It is written without walk_done, which
+  // keeps the count compare off the gate enable.
+  assign walk_step = walk_emit | (row_valid & ~walk_valid);
+
   always_ff @(posedge clk) begin
     if (rst | can_start) begin
       walk_valid <= 1'b0;
@@ -256,16 +304,35 @@ module search_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  citrine_clock_gate u_walk_row_gate (
+    .clk_in      (clk),
+    .enable      (row_pop),
+    .test_enable (scan_en),
+    .clk_out     (walk_row_clk)
+  );
+
+  citrine_clock_gate u_walk_step_gate (
+    .clk_in      (clk),
+    .enable      (walk_step),
+    .test_enable (scan_en),
+    .clk_out     (walk_step_clk)
+  );
+
+  // row fields
+  always_ff @(posedge walk_row_clk) begin
+    walk_final <= row_final;
+    walk_empty <= row_empty;
+    walk_vy    <= row_vy;
+    walk_by    <= pos_t'({3'd0, row_top});
+  end
+
+  // group position
+  always_ff @(posedge walk_step_clk) begin
     if (row_pop) begin
-      walk_final <= row_final;
-      walk_empty <= row_empty;
-      walk_vy    <= row_vy;
-      walk_by    <= pos_t'({3'd0, row_top});
       walk_vx    <= row_vx;
       walk_xr    <= row_xr;
       walk_count <= row_count;
-    end else if (walk_emit) begin
+    end else begin
       walk_vx    <= walk_vx + vec_t'(group_size);
       walk_xr    <= walk_xr + pos_t'(group_size);
       walk_count <= walk_count - group_size;
@@ -282,6 +349,7 @@ module search_sequencer
   vec_t        surv_x;
   vec_t        surv_y;
   logic        surv_load;
+  logic        pass_clk;
   vec_t        pass_vx;
   vec_t        pass_vy;
   pos_t        pass_bx;
@@ -301,11 +369,22 @@ module search_sequencer
     end
   end
 
+  citrine_clock_gate u_pass_gate (
+    .clk_in      (clk),
+    .enable      (surv_load),
+    .test_enable (scan_en),
+    .clk_out     (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_vx <= surv_x;
+    pass_vy <= surv_y;
+  end
+
+  // The positions load in every cycle but a vector load, so they stay on
+  // their hold mux. A gate there would stay open almost all the time.
   always_ff @(posedge clk) begin
-    if (surv_load) begin
-      pass_vx <= surv_x;
-      pass_vy <= surv_y;
-    end else begin
+    if (~surv_load) begin
       pass_bx <= cur_blk_x + pos_t'(pass_vx);
       pass_by <= cur_blk_y + pos_t'(pass_vy);
     end
