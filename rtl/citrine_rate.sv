@@ -34,11 +34,22 @@ module citrine_rate
   // ==========================================================================
   // Search descriptors
   // ==========================================================================
-  search_t slot_desc [2];
+  search_t    slot_desc [2];
+  logic [1:0] desc_load;
+  logic [1:0] desc_clk;
 
-  always_ff @(posedge clk) begin
-    if (srch_start) begin
-      slot_desc[srch_desc.slot] <= srch_desc;
+  for (genvar s = 0; s < 2; s++) begin : g_desc
+    assign desc_load[s] = srch_start && (srch_desc.slot == 1'(s));
+
+    citrine_clock_gate u_desc_gate (
+      .clk_in      (clk),
+      .enable      (desc_load[s]),
+      .test_enable (scan_en),
+      .clk_out     (desc_clk[s])
+    );
+
+    always_ff @(posedge desc_clk[s]) begin
+      slot_desc[s] <= srch_desc;
     end
   end
 
@@ -184,6 +195,7 @@ module citrine_rate
   rate_pair u_pair (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (stage_valid[5]),
     .in_read   (stage_tok[5].read),
     .in_slot   (stage_tok[5].slot),
@@ -256,6 +268,7 @@ module citrine_rate
   rate_result u_result (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .srch_start  (srch_start),
     .srch_slot   (srch_desc.slot),
     .slot_tag    (slot_tag),

@@ -7,6 +7,7 @@ module rate_pair
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // L4 token and results
   input  logic                          in_valid,
@@ -67,9 +68,12 @@ module rate_pair
   logic [16:0]      held_sum [GROUP];
   logic             data_token;
   logic             partner;
+  logic             held_load;
+  logic             held_clk;
 
   assign data_token = in_valid && in_read;
   assign partner = data_token && held_valid && (held_slot == in_slot) && (held_gid == in_gid) && (held_half != in_half);
+  assign held_load = data_token && !partner;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,14 +85,19 @@ module rate_pair
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_token && !partner) begin
-      held_slot <= in_slot;
-      held_gid  <= in_gid;
-      held_half <= in_half;
-      held_ok   <= in_ok;
-      held_sum  <= first_sum;
-    end
+  citrine_clock_gate u_held_gate (
+    .clk_in      (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .clk_out     (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_slot <= in_slot;
+    held_gid  <= in_gid;
+    held_half <= in_half;
+    held_ok   <= in_ok;
+    held_sum  <= first_sum;
   end
 
   // --------------------------------------------------------------------------
@@ -106,16 +115,38 @@ module rate_pair
 
   // The data registers follow every read token. cand_ok alone marks a
   // whole candidate, which keeps the gid compare off the adders' path.
-  always_ff @(posedge clk) begin
-    if (data_token) begin
-      for (int m = 0; m < GROUP; m++) begin
-        cand_cost[m] <= COST_BITS'(held_sum[m]) + COST_BITS'(pair_sum[m]);
-        cand_vx[m]   <= in_vx + vec_t'(m);
-      end
-      cand_vy   <= in_vy;
-      cand_pass <= in_pass;
-      cand_slot <= in_slot;
+  // Costs and vectors take separate gates, so that neither drives more than
+  // 64 flops.
+  logic cost_clk;
+  logic vector_clk;
+
+  citrine_clock_gate u_cost_gate (
+    .clk_in      (clk),
+    .enable      (data_token),
+    .test_enable (scan_en),
+    .clk_out     (cost_clk)
+  );
+
+  citrine_clock_gate u_vector_gate (
+    .clk_in      (clk),
+    .enable      (data_token),
+    .test_enable (scan_en),
+    .clk_out     (vector_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    for (int m = 0; m < GROUP; m++) begin
+      cand_cost[m] <= COST_BITS'(held_sum[m]) + COST_BITS'(pair_sum[m]);
     end
+  end
+
+  always_ff @(posedge vector_clk) begin
+    for (int m = 0; m < GROUP; m++) begin
+      cand_vx[m] <= in_vx + vec_t'(m);
+    end
+    cand_vy   <= in_vy;
+    cand_pass <= in_pass;
+    cand_slot <= in_slot;
   end
 
   // --------------------------------------------------------------------------

@@ -68,14 +68,24 @@ module rate_rank
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!hold_busy && (cand_ok[GROUP-1:INSERTS] != '0)) begin
-        hold_cost <= cand_cost[GROUP-1:INSERTS];
-        hold_vx   <= cand_vx[GROUP-1:INSERTS];
-        hold_vy   <= cand_vy;
-        hold_pass <= cand_pass;
-        hold_slot <= cand_slot;
-      end
+    logic hold_load;
+    logic hold_clk;
+
+    assign hold_load = !hold_busy && (cand_ok[GROUP-1:INSERTS] != '0);
+
+    citrine_clock_gate u_hold_gate (
+      .clk_in      (clk),
+      .enable      (hold_load),
+      .test_enable (scan_en),
+      .clk_out     (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_cost <= cand_cost[GROUP-1:INSERTS];
+      hold_vx   <= cand_vx[GROUP-1:INSERTS];
+      hold_vy   <= cand_vy;
+      hold_pass <= cand_pass;
+      hold_slot <= cand_slot;
     end
   end else begin : g_no_hold
     assign hold_ok   = '0;
@@ -96,6 +106,9 @@ module rate_rank
   logic [1:0]                        ins_pass;
   logic                              ins_slot;
   logic [INSERTS-1:0]                next_ok;
+  logic                              ins_load;
+  logic                              ins_cost_clk;
+  logic                              ins_vector_clk;
 
   always_comb begin
     next_ok = cand_ok[INSERTS-1:0];
@@ -115,17 +128,44 @@ module rate_rank
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Costs and vectors take separate gates, so that neither drives more than
+  // 64 flops at six lanes. While the holding register empties, an insert
+  // beyond HOLD keeps its value.
+  assign ins_load = hold_busy || (next_ok != '0);
+
+  citrine_clock_gate u_ins_cost_gate (
+    .clk_in      (clk),
+    .enable      (ins_load),
+    .test_enable (scan_en),
+    .clk_out     (ins_cost_clk)
+  );
+
+  citrine_clock_gate u_ins_vector_gate (
+    .clk_in      (clk),
+    .enable      (ins_load),
+    .test_enable (scan_en),
+    .clk_out     (ins_vector_clk)
+  );
+
+  always_ff @(posedge ins_cost_clk) begin
     if (hold_busy) begin
       for (int k = 0; k < HOLD; k++) begin
         ins_cost[k] <= hold_cost[k];
-        ins_vx[k]   <= hold_vx[k];
+      end
+    end else begin
+      ins_cost <= cand_cost[INSERTS-1:0];
+    end
+  end
+
+  always_ff @(posedge ins_vector_clk) begin
+    if (hold_busy) begin
+      for (int k = 0; k < HOLD; k++) begin
+        ins_vx[k] <= hold_vx[k];
       end
       ins_vy   <= hold_vy;
       ins_pass <= hold_pass;
       ins_slot <= hold_slot;
-    end else if (next_ok != '0) begin
-      ins_cost <= cand_cost[INSERTS-1:0];
+    end else begin
       ins_vx   <= cand_vx[INSERTS-1:0];
       ins_vy   <= cand_vy;
       ins_pass <= cand_pass;

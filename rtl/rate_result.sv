@@ -7,6 +7,7 @@ module rate_result
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
 
   // slot use
   input  logic                                srch_start,
@@ -136,8 +137,18 @@ module rate_result
     end
   end
 
+  // The gate opens in reset too, so that reset clears the beat fields.
+  logic res_clk;
+
+  citrine_clock_gate u_res_gate (
+    .clk_in      (clk),
+    .enable      (load || rst),
+    .test_enable (scan_en),
+    .clk_out     (res_clk)
+  );
+
   // An empty beat carries zero rank, vector and cost.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge res_clk) begin
     if (rst) begin
       res_tag   <= 8'd0;
       res_rank  <= 3'd0;
@@ -146,7 +157,7 @@ module rate_result
       res_vx    <= '0;
       res_vy    <= '0;
       res_cost  <= '0;
-    end else if (load) begin
+    end else begin
       res_tag   <= slot_tag[head];
       res_rank  <= beat;
       res_last  <= pick_last;

@@ -67,21 +67,28 @@ module ring_regs
   // --------------------------------------------------------------------------
   // Working registers
   // --------------------------------------------------------------------------
-  ring_cfg_t working;
+  // Register i sits at address i, with lambda in the top byte. Each gate
+  // also opens in ring reset, so that the defaults load.
+  ring_cfg_t  working;
+  logic [5:0] field_write;
+  logic [5:0] field_clk;
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      working <= DEFAULTS;
-    end else if (write_here) begin
-      case (beat_addr)
-        ADDR_LAMBDA:  working.lambda  <= beat_value;
-        ADDR_VX_MIN:  working.vx_min  <= beat_value;
-        ADDR_VX_MAX:  working.vx_max  <= beat_value;
-        ADDR_VY_MIN:  working.vy_min  <= beat_value;
-        ADDR_VY_MAX:  working.vy_max  <= beat_value;
-        ADDR_ENABLES: working.enables <= beat_value;
-        default:      ;
-      endcase
+  for (genvar i = 0; i < 6; i++) begin : g_field
+    assign field_write[i] = write_here && (beat_addr == 4'(i));
+
+    citrine_clock_gate u_field_gate (
+      .clk_in      (ring_clk),
+      .enable      (field_write[i] || ring_rst),
+      .test_enable (scan_en),
+      .clk_out     (field_clk[i])
+    );
+
+    always_ff @(posedge field_clk[i]) begin
+      if (ring_rst) begin
+        working[8 * (5 - i) +: 8] <= DEFAULTS[8 * (5 - i) +: 8];
+      end else begin
+        working[8 * (5 - i) +: 8] <= beat_value;
+      end
     end
   end
 
