@@ -372,7 +372,7 @@ signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 # The sign-off command judges the routed design; the project's own scripts
 # cover what it does not measure. Every step runs, and the target fails if
 # any of them failed.
-SIGNOFF_STEPS := signoff-full equiv-final audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final \
+SIGNOFF_STEPS := signoff-full equiv-rtl equiv-final audit-final check-floorplan-final clock-report hold-classes reset-xcheck reset-xcheck-final scan-shift-final \
                  check-pins-final check-grid-final gating-report
 
 # SIGNOFF_ARGS passes --record or --release to the full run.
@@ -449,7 +449,7 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := place signoff-function check-constraints check-floorplan check-pins check-grid audit-place equiv-place check-cases verify-cases signoff-early
+CI_STEPS := place gating-check equiv-rtl signoff-function check-constraints check-floorplan check-pins check-grid audit-place equiv-place check-cases verify-cases signoff-early
 
 # The fast grade through placement: synthesis, the placed-design checks, the
 # equivalence proof and the early sign-off run (about 3 minutes). Its
