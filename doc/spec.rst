@@ -1330,7 +1330,10 @@ proves (section 11.4). The gates follow five rules.
   pin, which the tree delivers earlier than the flops behind it by the
   gated branch's insertion. Every enable comes from registers. Where release
   1.3 took a term from an input port into the condition, the term moves into
-  the data and leaves the enable (tracker rows below).
+  the data and leaves the enable (tracker rows and result beat below), so
+  that the gate opens in a superset of the load cycles and the data term
+  keeps the old value in the others. An enable that misses at the gate
+  otherwise is computed a cycle earlier from registered state.
 - Size. A gate drives at most 64 flops, taken along one word of the group
   (a bank word, a window row, a field set), so that its flops lie together
   and the tree builder balances the branch with one or two buffer levels
@@ -1471,9 +1474,12 @@ new gates by unit.
      - split as at six lanes
    * - result res_tag, res_rank, res_empty, res_last, res_vx, res_vy,
        res_cost (51)
-     - load or rst (result registers and the res_ready input)
+     - a beat ready at the head and not all loaded, or rst (result
+       registers)
      - 1 x 51
-     - reset in the enable; the only enable with an input port in its cone
+     - reset in the enable; res_ready (input, 55% of the period outside)
+       stays in the data term, which holds a beat that waits for it, since
+       at 1.0 GHz it left the enable 46.4 ps at SS on a trial layout
    * - ring working registers, six fields (6 x 8, ring_clk)
      - a ring write to the field or ring_rst (ring_in ports, 4 ns budget)
      - 6 x 8

@@ -137,12 +137,18 @@ module rate_result
     end
   end
 
-  // The gate opens in reset too, so that reset clears the beat fields.
+  // The gate opens in reset too, so that reset clears the beat fields. Its
+  // enable leaves out res_ready, an input with 55% of the period spent
+  // outside, which would miss the gate's earlier clock at 833 ps. A beat
+  // still waiting for res_ready keeps its value through the data term.
   logic res_clk;
+  logic res_open;
+
+  assign res_open = ready[head] && !all_loaded;
 
   citrine_clock_gate u_res_gate (
     .clk_in      (clk),
-    .enable      (load || rst),
+    .enable      (res_open || rst),
     .test_enable (scan_en),
     .clk_out     (res_clk)
   );
@@ -157,7 +163,7 @@ module rate_result
       res_vx    <= '0;
       res_vy    <= '0;
       res_cost  <= '0;
-    end else begin
+    end else if (load) begin
       res_tag   <= slot_tag[head];
       res_rank  <= beat;
       res_last  <= pick_last;
