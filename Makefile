@@ -148,22 +148,26 @@ FINAL_BAND := $(if $(GRADE),--band $(UTILIZATION_BAND))
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk --band $(PLACED_BAND)
 
-# Every grade keeps the signal pins and the M9 supply pins of release 1.1.
-# A grade's flow places the signal pins from PIN_POSITIONS; the 1.0 GHz flow
-# places its own, which are compared with the same list.
-PINS_RELEASE_1_1   := flow/pins_release_1_1.tcl
-SUPPLY_RELEASE_1_1 := flow/supply_pins_release_1_1.txt
+# Both grades place the signal pins of the pin plan of release 1.4 and keep
+# its M9 supply pins. The plan keeps every pin of release 1.1 on the same
+# edge in the same order (scripts/pin_plan.py), which the order check
+# compares with the 203.04 x 126.9 um outline of release 1.1.
+PINS_PLAN     := flow/pins_release_1_4.tcl
+SUPPLY_PLAN   := flow/supply_pins_release_1_4.txt
+PINS_ORDER    := --order flow/pins_release_1_1.tcl --order-die 203.04x126.9
 
 check-pins: $(FLOW_RESULTS)/3_place.def
-	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/3_place.def --compare $(PINS_RELEASE_1_1) \
-	  --supply $(SUPPLY_RELEASE_1_1)
+	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/3_place.def --compare $(PINS_PLAN) \
+	  --supply $(SUPPLY_PLAN)
+	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/3_place.def $(PINS_ORDER)
 
 check-pins-final: $(FLOW_RESULTS)/6_final.def
-	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/6_final.def --compare $(PINS_RELEASE_1_1) \
-	  --supply $(SUPPLY_RELEASE_1_1)
+	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/6_final.def --compare $(PINS_PLAN) \
+	  --supply $(SUPPLY_PLAN)
+	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/6_final.def $(PINS_ORDER)
 	@python3 tests/cases/pins_supply_moved.py $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/pins_supply_moved.def
-	@if python3 scripts/pin_positions.py --def $(FLOW_WORK)/pins_supply_moved.def --compare $(PINS_RELEASE_1_1) \
-	     --supply $(SUPPLY_RELEASE_1_1) > $(FLOW_WORK)/pins_supply_case.log 2>&1 \
+	@if python3 scripts/pin_positions.py --def $(FLOW_WORK)/pins_supply_moved.def --compare $(PINS_PLAN) \
+	     --supply $(SUPPLY_PLAN) > $(FLOW_WORK)/pins_supply_case.log 2>&1 \
 	   || ! grep -q '^FAIL pin_positions  1 supply shapes missing and 1 added' $(FLOW_WORK)/pins_supply_case.log; then \
 	  echo "check-pins-final: a moved M9 supply shape was not found"; cat $(FLOW_WORK)/pins_supply_case.log; exit 1; \
 	fi
@@ -208,9 +212,16 @@ check-cases: $(VIEWS_DONE)
 	  echo "floorplan_grade_band.def: expected a utilization failure in the fast grade's band"; exit 1; \
 	fi
 	@if python3 scripts/pin_positions.py --def tests/cases/floorplan_reference.def \
-	     --compare flow/pins_release_1_1.tcl > $(BUILD)/pins_case.log 2>&1 \
+	     --compare $(PINS_PLAN) > $(BUILD)/pins_case.log 2>&1 \
 	   || ! grep -q '^FAIL pin_positions' $(BUILD)/pins_case.log; then \
-	  echo "floorplan_reference.def: expected its pins to differ from release 1.1"; exit 1; \
+	  echo "floorplan_reference.def: expected its pins to differ from the pin plan"; exit 1; \
+	fi
+	@python3 tests/cases/pins_order_swapped.py $(PINS_PLAN) \
+	  $$(sed -n 's/^export DIE_WIDTH *?= *//p' flow/config.mk)x$$(sed -n 's/^export DIE_HEIGHT *?= *//p' flow/config.mk) \
+	  $(BUILD)/pins_order_swapped.def
+	@if python3 scripts/pin_positions.py --def $(BUILD)/pins_order_swapped.def $(PINS_ORDER) > $(BUILD)/pins_order_case.log 2>&1 \
+	   || ! grep -q '^FAIL pin_order  1 edges differ' $(BUILD)/pins_order_case.log; then \
+	  echo "pins_order_swapped.py: expected the order check to fail on one edge"; cat $(BUILD)/pins_order_case.log; exit 1; \
 	fi
 	@! tclsh scripts/audit_netlist.tcl tests/cases/audit_banned.v -views $(VIEWS_DIR) > /dev/null 2>&1
 	@echo "check cases: every bad input failed and the reference passed"

@@ -38,11 +38,11 @@ export CORNER              ?= WC
 # ----------------------------------------------------------------------------
 # The outline is an L: a DIE_WIDTH x DIE_HEIGHT rectangle less its upper-right
 # quarter. DIE_HEIGHT is kept a multiple of 0.54 um and DIE_WIDTH a multiple
-# of 0.108 um, so both arms hold whole rows and sites. Release 1.1 takes the
+# of 0.108 um, so both arms hold whole rows and sites. Release 1.4 takes the
 # smallest such L whose routed cells and taps fill 51.5% to 52.5% of the free
-# rows (205.632 x 128.52 um in release 1.0).
-export DIE_WIDTH           ?= 203.04
-export DIE_HEIGHT          ?= 126.9
+# rows (205.632 x 128.52 um in release 1.0, 203.04 x 126.9 um in 1.1 to 1.3).
+export DIE_WIDTH           ?= 201.312
+export DIE_HEIGHT          ?= 125.82
 export CORE_MARGIN          = 1.08
 
 L_OUTLINE = $(shell awk -v w=$(DIE_WIDTH) -v h=$(DIE_HEIGHT) -v m=$(1) 'BEGIN { \
@@ -53,6 +53,9 @@ export DIE_AREA             = $(call L_OUTLINE,0)
 export CORE_AREA            = $(call L_OUTLINE,$(CORE_MARGIN))
 
 export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl
+
+# Every grade places the signal pins of the pin plan of release 1.4
+export PIN_POSITIONS       ?= $(FLOW_DIR)/pins_release_1_4.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/taps.tcl
@@ -90,7 +93,7 @@ export SCAN_CHAIN_FILE     ?= $(RESULTS_DIR)/scan_chains.txt
 # macros and their halos.
 export UTILIZATION_TARGET   = 52
 # Points below and above the target that the routed design may lie, the band
-# that the outline of release 1.1 was derived for
+# that the outline of release 1.4 was derived for
 export UTILIZATION_BAND     = 0.5 0.5
 export PLACE_DENSITY       ?= 0.62
 export GPL_TIMING_DRIVEN    = 1
@@ -149,7 +152,7 @@ export PRE_FINAL_REPORT_TCL ?= $(FLOW_DIR)/metal_rc.tcl
 # Speed grade
 # ----------------------------------------------------------------------------
 # GRADE names a speed grade whose settings follow; without it the flow builds
-# release 1.1.
+# the 1.0 GHz grade.
 ifneq ($(GRADE),)
 include $(FLOW_DIR)/grade_$(GRADE).mk
 endif

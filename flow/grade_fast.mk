@@ -1,7 +1,7 @@
 # ============================================================================
 # grade_fast.mk : settings of the fast speed grade (release 1.2)
 # ============================================================================
-# The fast grade is the RTL of release 1.1 on its outline, pins and banks,
+# The fast grade is the RTL of the release on its outline, pins and banks,
 # with clk at 833 ps (1.2 GHz). Specification section 12 gives the targets
 # and the plan behind each setting. The project's Makefile and the layout
 # flow's configuration both read this file.
@@ -19,7 +19,3 @@ PLACED_BAND = 6.0 4.0
 # trial layout, specification section 12.3)
 export ROUTE_HOLD_TCL        = $(FLOW_DIR)/post_route.tcl
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
-
-# Every signal pin where release 1.1 has it, written from the routed DEF of
-# run r11 by scripts/pin_positions.py
-export PIN_POSITIONS = $(FLOW_DIR)/pins_release_1_1.tcl

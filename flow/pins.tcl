@@ -160,9 +160,10 @@ place_pin -pin_name clk -layer M5 -pin_size [list 0.024 $pin_length] \
 # Original, command, reset and scan on the lower-left bottom edge, result and
 # ring on the left edge below the upper banks
 # ----------------------------------------------------------------------------
-# A speed grade takes every signal pin from PIN_POSITIONS, the pins of
-# release 1.1, so that it drops into the same slot. The pin placer would put
-# the bottom and left pins elsewhere for another netlist.
+# Every grade takes its signal pins from PIN_POSITIONS, the pin plan of the
+# release, so that both drop into the same slot. The pin placer below would
+# put the bottom and left pins elsewhere for another netlist, and serves
+# only to place a new outline's first floorplan.
 if { [info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne "" } {
   source $::env(PIN_POSITIONS)
 } else {

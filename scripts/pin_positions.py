@@ -8,11 +8,14 @@ shapes.
 
     pin_positions.py --def DEF --write FILE.tcl [--supply-write FILE] [--source TEXT]
     pin_positions.py --def DEF --compare FILE.tcl [--supply FILE]
+    pin_positions.py --def DEF --order FILE.tcl --order-die WxH
 
-Every grade keeps the pins of release 1.1, so that it drops into the same
-slot: a grade's flow places them from the written file, and the comparison
-fails on any pin or supply shape that is missing, added, moved, resized or
-on another layer.
+Every grade keeps the pins of its release's pin plan, so that it drops into
+the same slot: a grade's flow places them from the written file, and the
+comparison fails on any pin or supply shape that is missing, added, moved,
+resized or on another layer. The order check takes the pins of an earlier
+outline (die W x H um) and fails unless every pin of the DEF lies on the
+same edge of the L, in the same order along it.
 """
 
 import argparse
@@ -114,6 +117,68 @@ def compare_supply(shapes, path):
     return True
 
 
+def l_edges(width, height):
+    half_w, half_h = width / 2.0, height / 2.0
+    return {
+        "bottom": ((0.0, 0.0), (width, 0.0)),
+        "right": ((width, 0.0), (width, half_h)),
+        "notch_bottom": ((half_w, half_h), (width, half_h)),
+        "notch_left": ((half_w, half_h), (half_w, height)),
+        "top": ((0.0, height), (half_w, height)),
+        "left": ((0.0, 0.0), (0.0, height)),
+    }
+
+
+def edge_of(x, y, edges):
+    best = None
+    for name, ((x0, y0), (x1, y1)) in edges.items():
+        cx = min(max(x, min(x0, x1)), max(x0, x1))
+        cy = min(max(y, min(y0, y1)), max(y0, y1))
+        distance = abs(x - cx) + abs(y - cy)
+        if best is None or distance < best[0]:
+            best = (distance, name)
+    return best[1]
+
+
+def edge_order(pins, width, height):
+    edges = l_edges(width, height)
+    order = {}
+    for name, (layer, x, y, _, _) in pins.items():
+        edge = edge_of(x, y, edges)
+        along = x if edge in ("bottom", "notch_bottom", "top") else y
+        order.setdefault(edge, []).append((along, name))
+    return {edge: [name for _, name in sorted(items)] for edge, items in order.items()}
+
+
+def read_die(path):
+    text = open(path).read()
+    match = re.search(r"^DIEAREA(.*?);", text, re.M | re.S)
+    if not match:
+        sys.exit("pin_positions: %s has no DIEAREA" % path)
+    points = [(int(a) / DBU, int(b) / DBU) for a, b in re.findall(r"\( (-?\d+) (-?\d+) \)", match.group(1))]
+    return max(x for x, _ in points), max(y for _, y in points)
+
+
+def compare_order(pins, die, reference, reference_die):
+    ours = edge_order(pins, *die)
+    theirs = edge_order(reference, *reference_die)
+    faults = []
+    for edge in sorted(set(ours) | set(theirs)):
+        if ours.get(edge, []) != theirs.get(edge, []):
+            mine, wanted = ours.get(edge, []), theirs.get(edge, [])
+            first = next((i for i, (a, b) in enumerate(zip(mine, wanted)) if a != b), min(len(mine), len(wanted)))
+            faults.append("%s edge: %d pins against %d, first difference at position %d (%s, wanted %s)"
+                          % (edge, len(mine), len(wanted), first,
+                             mine[first] if first < len(mine) else "none",
+                             wanted[first] if first < len(wanted) else "none"))
+    if faults:
+        print("FAIL pin_order  %d edges differ from the reference, first %s" % (len(faults), faults[0]))
+        return False
+    print("PASS pin_order  %d signal pins on %d edges, each in the order of the reference"
+          % (len(pins), len(ours)))
+    return True
+
+
 def command(name, pin):
     layer, x, y, width, height = pin
     return "place_pin -pin_name {%s} -layer %s -location {%.3f %.3f} -pin_size {%.3f %.3f}" % (
@@ -146,16 +211,26 @@ def main():
     parser.add_argument("--supply")
     parser.add_argument("--supply-write")
     parser.add_argument("--source", default="")
+    parser.add_argument("--release", default="1.1")
+    parser.add_argument("--order")
+    parser.add_argument("--order-die")
     args = parser.parse_args()
+    if args.order:
+        if not args.order_die or not re.match(r"^[0-9.]+x[0-9.]+$", args.order_die):
+            sys.exit("pin_positions: --order needs --order-die WxH")
+        reference_die = tuple(float(v) for v in args.order_die.split("x"))
+        pins = read_def_pins(args.def_path)
+        ok = compare_order(pins, read_die(args.def_path), read_tcl_pins(args.order), reference_die)
+        sys.exit(0 if ok else 1)
     if bool(args.write) == bool(args.compare):
-        sys.exit("pin_positions: give one of --write and --compare")
+        sys.exit("pin_positions: give one of --write, --compare and --order")
 
     pins = read_def_pins(args.def_path)
     if args.write and args.supply_write:
         shapes = read_def_supply(args.def_path)
         with open(args.supply_write, "w") as handle:
             handle.write("# " + "=" * 76 + "\n")
-            handle.write("# %s : supply pin shapes of release 1.1\n" % args.supply_write.split("/")[-1])
+            handle.write("# %s : supply pin shapes of release %s\n" % (args.supply_write.split("/")[-1], args.release))
             handle.write("# " + "=" * 76 + "\n")
             handle.write("# Generated by scripts/pin_positions.py from %s.\n"
                          % (args.source or args.def_path))
@@ -166,7 +241,7 @@ def main():
     if args.write:
         with open(args.write, "w") as handle:
             handle.write("# " + "=" * 76 + "\n")
-            handle.write("# %s : signal pins of release 1.1\n" % args.write.split("/")[-1])
+            handle.write("# %s : signal pins of release %s\n" % (args.write.split("/")[-1], args.release))
             handle.write("# " + "=" * 76 + "\n")
             handle.write("# Generated by scripts/pin_positions.py from %s.\n"
                          % (args.source or args.def_path))
