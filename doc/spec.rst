@@ -353,6 +353,44 @@ in the right arm) runs 104 um from rd_out[0] to the inner corner and 122 um
 from rd_out[63], which stands 18.2 um further along the pin edge, against 106
 and 124 um in release 1.0.
 
+Release 1.4 removes the hold muxes of 2,500 flops (section 13.4), and its
+first routed layout on the outline of release 1.1 (trial t18) filled 50.8%
+of the 11,908.5 um\ :sup:`2` of free rows, 6,049 um\ :sup:`2` of routed
+cells and taps, below the band. Release 1.4 therefore takes the smallest L
+again by the same method, with the free rows read from a placed floorplan
+of each candidate (trial t19). The following table gives the candidates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - H (um)
+     - Bounding rectangle (um)
+     - Free rows (um\ :sup:`2`)
+     - Predicted utilization
+   * - 126.90
+     - 203.04 x 126.9
+     - 11,908.5
+     - 50.8% (trial t18, routed)
+   * - 126.36
+     - 202.176 x 126.36
+     - 11,767.7
+     - 51.4%
+   * - 125.82
+     - 201.312 x 125.82
+     - 11,587.0
+     - 52.2%
+   * - 125.28
+     - 200.448 x 125.28
+     - 11,427.4
+     - 52.9%
+
+The outline of release 1.4 is 201.312 x 125.82 um, the only candidate
+inside the band, with the notch of 100.656 x 62.91 um and the inner corner
+at (100.656, 62.91). The fast grade keeps the same outline, and its routed
+cells, about 1% more, stay inside its band of 51.5% to 56%. The banks keep
+their size, orientation and order, and their positions follow the outline by
+the rules of section 8.2.
+
 8.2 Banks and logic
 -------------------
 
@@ -422,6 +460,18 @@ pin, so that the notch pins stand on the notch edges (release 1.0 kept them
 left span 46 um below the top edge, both from the outline. At two tracks a pin, the bottom
 and left pins take a fifth of their spans or less, and the notch pins a
 quarter of theirs.
+
+Release 1.4 keeps every pin on the same edge and in the same order as
+release 1.1, and the pin plan ``flow/pins_release_1_4.tcl`` places them on
+the new outline. The notch pins and clk follow the outline by the pin
+script's own rules, so they keep their offsets from the inner corner. The
+bottom and left groups, which the pin placer would order anew for another
+netlist, keep the order of release 1.1, and each pin's place in its old span
+is mapped linearly onto the new span (bottom 2 to 93 um, left 2 to 80 um)
+and put on the nearest track, two tracks from its neighbour at least
+(``scripts/pin_plan.py``). Both grades place that plan, and ``make
+check-pins`` compares each grade's pins with it and their edges and order
+with release 1.1.
 
 9. Power grid
 =============
