@@ -497,3 +497,130 @@ findings and what was done with each.
      - The run record gives points, time and pass line of each proof and
        grade.
      - run record of r17
+
+Release 1.4 closes one finding on the signed-off release 1.3, R6-1. The
+following table gives it and what release 1.4 does with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - Clock gating does not hold throughout: 2,649 of the 8,135 flops
+       hold through a recirculating mux with their clock pins toggling
+       every cycle, and 42 groups of 8 bits or more (2,466 flops) were
+       worth an estimated 1.60 mW at 1.0 GHz and 1.86 mW in the fast grade
+       (gating reports of runs r17 and r18).
+     - moderate
+     - 65 clock gates on every hold group of 8 bits or more but those that
+       spec section 13.4 lists, with the hold muxes removed and the RTL
+       proven equal to the frozen RTL of 9cf9b59 (``make equiv-rtl``). The
+       gating report fails on an unlisted group.
+     - ``make gating-check`` in CI, gating report and equiv-rtl of the
+       recorded runs of release 1.4
+
+The gating plan of release 1.4 (spec section 13.4) was reviewed against the
+requirements and the release's targets before the recorded runs, with the
+RTL of the plan and its first trial layout at hand. The reviewer's timing
+figures came from the trial layout of the 1.0 GHz grade on the outline of
+release 1.1 with 833 ps budgets applied. The following table gives the
+findings and what was done with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-51
+     - The result beat gate took res_ready (input, 55% of the period
+       outside) into its enable: 43.2 ps at 1.0 GHz and -32.8 ps with the
+       fast grade's budgets at SS.
+     - serious
+     - res_ready leaves the enable and stays in the data term, so the gate
+       opens on ready at the head and not all loaded, or rst.
+     - gate_enable class of ``make path-classes`` in both grades, equiv-rtl
+   * - DR-52
+     - The plan gave no time budget for an enable, and its tightest enables
+       (search issue entries 23.1 and 47.3 ps, pass 44.7 ps, clip entries
+       58.5 to 88.6 ps at 833 ps) were not the ones it named.
+     - moderate
+     - Spec 13.4 derives the budget (about 630 ps to ENA at 833 ps and SS).
+       On the fast grade's own layout the worst enable has 144.0 ps (search
+       issue entry 1), so no enable is moved a cycle earlier.
+     - gate_enable class of the fast grade's recorded run
+   * - DR-53
+     - The 64-flop rule was argued from branch skew, which does not grow
+       with the branch, while the insertion below a gate does.
+     - minor
+     - Spec 13.4 states the rule as a bound on the insertion below a new
+       gate, tied to the enable budget.
+     - gated branches of ``make clock-report``
+   * - DR-54
+     - "Every enable comes from registers" did not hold for the ring field
+       gates, which decode the ring_in ports.
+     - minor
+     - Spec 13.4 states the ring_clk exception and its 5.8 ns of room.
+     - gate_enable class on ring_clk
+   * - DR-55
+     - The reset rule did not name the result beat registers.
+     - minor
+     - Named in spec 13.4.
+     - equiv-rtl, the testbench's core_reset run
+   * - DR-56
+     - The ring field groups save less than the mean gate cost of spec 13.1,
+       which was taken over clk gates.
+     - minor
+     - Spec 13.1 gives the cost of a ring_clk gate (0.038 uW): the groups
+       save about 0.15 uW each at 1.0 GHz and break even in the fast grade,
+       and they stay gated.
+     - gating report of both grades
+   * - DR-57
+     - The reason for pass_bx and pass_by (duty 1.0) holds only for the
+       workload, which has no 16x16 stage-2 pass.
+     - minor
+     - The listed reason says when the enable is off and gives the saving
+       by the rule of spec 13.1.
+     - gating report (duty and saving of the group)
+   * - DR-58
+     - The listed control group of the clip and the sequencer gave 8 bits
+       where its registers hold 11, and its reason was none of the listed
+       kinds.
+     - minor
+     - Bit count corrected, reason given per unit (4 and 7 bits). The
+       saving that release 1.3's netlist showed for it (7.9 uW) is forgone
+       and listed.
+     - ``make gating-check``, gating report
+   * - DR-59
+     - Two reset terms in gate enables can not be seen at the ports by the
+       locked testbench: the rst term of the tracker rows (the owners make
+       every candidate fail after reset, and the first strobe clears the
+       map) and, while res_valid is low, the rst term of the result gate.
+     - minor
+     - Both terms stay, as the interface specification asks a reset to
+       clear them. A mutant that drops either may survive, and the record
+       of the release lists every survivor with its reasoning.
+     - mutants of the recorded runs, equiv-rtl for the result gate
+   * - DR-60
+     - Eight registers are written from several gated always_ff blocks,
+       which Verilator reports as MULTIDRIVEN; no bit has two drivers.
+     - minor
+     - Kept as intended (one block per gate on a part of one register, as
+       the original buffer rows of release 1.0). Synthesis, the simulator
+       and equiv-rtl accept it.
+     - equiv-rtl, the testbench
+   * - DR-61
+     - Spec section 11.4 did not describe the proof of the RTL against the
+       frozen RTL and still counted 34 clock gates.
+     - minor
+     - Section 11.4 describes equiv-rtl with its claim, assumptions and bad
+       case; the counts of proof C follow the recorded runs.
+     - equiv-rtl and equiv-final of the recorded runs

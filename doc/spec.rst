@@ -914,6 +914,26 @@ The sign-off command's own equivalence check remains as it is. It leaves
 116 of 25,422 compare points to random simulation, and that note stays in
 its report.
 
+``make equiv-rtl`` (a step of ``make ci`` and of ``make signoff``) proves the
+RTL of the checkout equal to the frozen RTL of 9cf9b59, the RTL of releases
+1.0 to 1.3, at every output. The golden is the reference writer's print of
+the frozen RTL, taken from the history with git. The candidate is the RTL
+of the checkout lowered by the synthesis tool to generic gates, after its
+word-level rewriting but before any gate-level optimisation or mapping, with
+the clock gates and banks kept as library cells. The claim is that of A
+(mode replace, registers free), with 795 compare points in the golden, the
+93 output bits among them. The assumptions that its pass line names are
+scan_en held at 0 (with scan_en at 1 every gate is open, where the frozen
+RTL's hold muxes still hold), the golden powering up in whatever state
+serves, no look for glitches on clocks and resets, and the eight banks
+compared at their pins. The proof does not let a clock gate stand for an
+enable. The step fails unless every output is compared, no point stays open,
+and the kept certificate passes a second check without search. It takes
+under a minute. Its bad case (``tests/cases/equiv_rtl_late_enable.patch``)
+gives the ring's lambda field gate its enable a ring_clk cycle late, and the
+proof must find it different, which it does at ring_out_data within ten
+frames.
+
 12. Fast grade
 ==============
 
@@ -1265,7 +1285,10 @@ Liberty power and the requirements' allowance, split by unit into clock
 network, register and logic. A hold group is worth gating where
 (1 - duty) x clock pin power + hold mux power exceeds the cost of a gate
 (the mean internal and leakage power of the block's gates, 0.6 uW at
-1.0 GHz and 0.8 uW in the fast grade).
+1.0 GHz and 0.8 uW in the fast grade). That mean is taken over the clk
+gates. A ring_clk gate costs 0.038 uW (the bank and transfer gates in run
+r18), so each of the ring's six 8-bit working groups saves about 0.15 uW
+at 1.0 GHz and breaks even in the fast grade, whose ring runs no faster.
 
 13.2 Coverage
 -------------
@@ -1378,20 +1401,27 @@ proves (section 11.4). The gates follow five rules.
   before the edge that loads the registers. The ICG latches it while clk is
   low, and the timer checks it against the rising edge at the gate's own CLK
   pin, which the tree delivers earlier than the flops behind it by the
-  gated branch's insertion. Every enable comes from registers. Where release
-  1.3 took a term from an input port into the condition, the term moves into
-  the data and leaves the enable (tracker rows and result beat below), so
-  that the gate opens in a superset of the load cycles and the data term
-  keeps the old value in the others. An enable that misses at the gate
-  otherwise is computed a cycle earlier from registered state.
-- Size. A gate drives at most 64 flops, taken along one word of the group
-  (a bank word, a window row, a field set), so that its flops lie together
-  and the tree builder balances the branch with one or two buffer levels
-  below the gate, as it does for the 64-flop capture words of release 1.3
-  (worst branch skew 15.4 ps at SS in run r17). A larger group gets several
-  gates on one enable. The gates of release 1.3 keep their size, because
-  their branches (up to 852 flops behind a lane stage gate) were balanced
-  within that skew.
+  gated branch's insertion. At 833 ps and SS the budget from the launching
+  register's edge to ENA is about 833 - 30 (uncertainty) - 115 (insertion
+  below a 64-flop gate) - 60 (ICG setup) = 630 ps, against about 790 ps to a
+  flop's D pin. Every enable on clk comes from registers. Where release 1.3
+  took a term from an input port into the condition, the term moves into the
+  data and leaves the enable (tracker rows and result beat below), so that
+  the gate opens in a superset of the load cycles and the data term keeps
+  the old value in the others. An enable that misses at the gate otherwise
+  is computed a cycle earlier from registered state, or gets such a superset.
+  The ring field gates on ring_clk decode the ring_in ports, as the bank gate
+  of release 1.3 does, since 10 ns less the 4 ns input delay leaves about
+  5.8 ns.
+- Size. A new gate drives at most 64 flops, taken along one word of the
+  group (a bank word, a window row, a field set), so that its flops lie
+  together and the insertion below the gate stays near 115 ps at SS, which
+  the enable budget above assumes. Skew does not set the limit: in run r17
+  the 64-flop capture words and the 852-flop lane stage gate both had
+  15.4 ps, but the insertion below a gate grew from 61 to 66 ps at 42 to 47
+  flops and 93 to 112 ps at 64 to 149 to 164 ps at 745 to 852. A larger
+  group gets several gates on one enable. The gates of release 1.3 keep
+  their size, since their enables come from single registers.
 - Placement. A gate is an ordinary cell and is placed by global placement
   between its enable register and its flops. ``make clock-report`` gives the
   insertion and skew of every gated branch, and ``make path-classes`` the
@@ -1404,7 +1434,8 @@ proves (section 11.4). The gates follow five rules.
 - Reset. A register cleared by a synchronous reset behind a closed gate
   would keep its old value, so the reset is ORed into the enable of each
   gated register that has one. The cases are the tracker rows and owners
-  (core reset) and the ring's working registers (ring_rst). Every other
+  and the result beat registers (core reset), and the ring's working
+  registers (ring_rst). Every other
   gated register has no reset, as in release 1.3, and its flops hold an
   unknown value until their first load, which is also what the hold mux gave.
 
