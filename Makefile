@@ -330,7 +330,7 @@ handoff-check: $(VIEWS_DONE)
 	@for case in tests/cases/abstract_*.lef; do \
 	  expect=$$(head -1 $$case | sed -n 's/^# expect: *//p'); \
 	  python3 scripts/check_abstract.py --lef $$case --def tests/cases/abstract_pins.def \
-	    --config flow/config.mk > $(HANDOFF_CASES)/abstract.log 2>&1; \
+	    --config tests/cases/abstract_cases.mk > $(HANDOFF_CASES)/abstract.log 2>&1; \
 	  status=$$?; \
 	  if [ "$$expect" = PASS ] && [ $$status -ne 0 ]; then echo "$$case: expected PASS"; exit 1; fi; \
 	  if [ "$$expect" != PASS ] && { [ $$status -eq 0 ] || ! grep -qF -- "$${expect#FAIL }" $(HANDOFF_CASES)/abstract.log; }; then \
