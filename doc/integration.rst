@@ -209,12 +209,12 @@ The following table gives the pins by edge, as the abstract places them.
      - M4
      - 102
      - res_*, ring_clk, ring_rst_n, ring_in_*, ring_out_*
-   * - notch, horizontal edge (y = 63.45 um)
+   * - notch, horizontal edge (y = 62.91 um)
      - M5
      - 43
      - ref_adv, ref_adv_region, ref_adv_new_ctu, ref_wr_addr, part of
        ref_wr_data
-   * - notch, vertical edge (x = 101.52 um)
+   * - notch, vertical edge (x = 100.656 um)
      - M4
      - 43
      - ref_wr_valid, ref_wr_ready, the rest of ref_wr_data
@@ -226,8 +226,20 @@ The following table gives the pins by edge, as the abstract places them.
 Every signal pin stands on its edge, the notch pins included. The notch pins
 start 1.536 um from the inner corner and stand 0.384 um apart along each
 notch edge, so they span 1.5 to 17.7 um from the corner. The bottom pins lie
-between x = 2 and 94 um, clk at x = 97.5 um, and the left pins between
-y = 2 and 81 um. The top and right edges hold no pin. The abstract opens each
+between x = 2 and 93 um, clk at x = 96.636 um, and the left pins between
+y = 18 and 80 um. The top and right edges hold no pin.
+
+Release 1.4 moved the outline from 203.04 x 126.9 um (releases 1.1 to 1.3)
+to 201.312 x 125.82 um, the notch with it (Citrine-IBC specification,
+section 8.1). Every pin stays on its edge and in its order. The notch pins
+and clk keep their offsets from the inner corner, so they moved by the
+corner's shift, 0.864 um left and 0.54 um down. The bottom and left pins
+were mapped from their spans of release 1.1 (2 to 94 um and 2 to 81 um)
+onto the new spans (2 to 93 um and 2 to 80 um) and put on tracks, so each
+moved by up to about 1 um along its edge (``flow/pins_release_1_4.tcl``,
+written by ``scripts/pin_plan.py``). The M9 supply straps moved 0.864 um
+left with the notch edge (section 7.2). A parent that placed release 1.1 to
+1.3 must move its wires onto the new pins. The abstract opens each
 pin to its edge on the pin's layer (section 7.1), and ``make handoff-check``
 routes a small parent to every signal pin (section 7.4).
 
@@ -324,10 +336,10 @@ of hold at FF in the functional mode, also equal on both sides.
 
 LEF 5.8 has no polygonal SIZE, and the kit's technology LEF defines no
 OVERLAP layer. The abstract therefore gives SIZE as the bounding rectangle,
-203.04 x 126.9 um, and the L by its obstructions. Every layer from the
+201.312 x 125.82 um, and the L by its obstructions. Every layer from the
 wells and implants to M9 is closed over two rectangles, the lower arm
-(0 to 203.04 by 0 to 63.45 um) and the upper arm (0 to 101.52 by 63.45 to
-126.9 um). The notch (101.52 to 203.04 by 63.45 to 126.9 um) holds no
+(0 to 201.312 by 0 to 62.91 um) and the upper arm (0 to 100.656 by 62.91 to
+125.82 um). The notch (100.656 to 201.312 by 62.91 to 125.82 um) holds no
 obstruction, pin, wire or strap on any layer. Pad is open over the whole
 block, which draws nothing on V9 or Pad.
 
@@ -359,17 +371,19 @@ and a VDD strap in each 10.8 um pitch. The following table gives them.
      - Over the upper arm
      - Over the lower arm only
    * - VSS
-     - 5.14 + 10.8 k
-     - 9 straps, y 1.071 to 125.829 um
-     - 10 straps, y 1.071 to 62.45 um
+     - 4.276 + 10.8 k
+     - 9 straps, y 1.04 to 124.78 um
+     - 10 straps, y 1.04 to 61.91 um
    * - VDD
-     - 10.54 + 10.8 k
-     - 9 straps, y 1.071 to 125.829 um
-     - 9 straps, y 1.071 to 62.45 um
+     - 9.676 + 10.8 k
+     - 9 straps, y 1.071 to 124.749 um
+     - 9 straps, y 1.071 to 61.91 um
 
 The offsets put each inner core edge of the L in the middle of a gap between
 two straps (Citrine-IBC specification, section 9). Both grades build the
-same grid from release 1.3, and the M9 straps are those of release 1.1.
+same grid from release 1.3, and the M9 straps of release 1.4 are those of
+release 1.1 moved 0.864 um left with the notch edge
+(``flow/supply_pins_release_1_4.txt``).
 
 M8 holds horizontal straps 0.36 um wide, each centred on one M1/M2 rail of
 its own net and as long as that rail segment. They lie on rows 15 (VDD) and
@@ -692,14 +706,15 @@ The following figures are estimates or rest on partial checks.
 ==============
 
 The fast grade (release 1.2) is the same RTL at a clk period of 833 ps
-(1.2 GHz), with the outline, banks, pin sides and pin positions of release
-1.1, so that it drops into the same slot. Sections 1 to 12 hold for it but
+(1.2 GHz), with the outline, banks, pin sides and pin positions of the
+1.0 GHz grade of the same release, so that it drops into the same slot. Sections 1 to 12 hold for it but
 for the figures below. ``make handoff GRADE=fast`` writes its hand-off set
 into ``build/fast/handoff`` from the layout of its last full sign-off run,
 with the same files and the same read-back check, abstract check and parent
-routing test. Its signal pins are those of release 1.1 (``make check-pins``
-compares them), and the PINS section of its DEF, the supply straps
-included, equals that of release 1.1.
+routing test. From release 1.4 its signal pins are those of the pin plan of
+release 1.4 and its supply straps those of ``flow/supply_pins_release_1_4.txt``
+(``make check-pins GRADE=fast`` compares both, and the pins' edges and order
+with release 1.1).
 
 13.1 Clocks and budgets
 -----------------------
@@ -803,7 +818,7 @@ same figures.
 13.3 Grid
 ---------
 
-The grade has no M8 straps. M8 holds only the landing pads of the via
-stacks, and every rail reaches M9 at every strap of its net. The M9 straps,
-which are the supply pins, are those of release 1.1 (section 7.2), and the
-parent must land on every one of them, as for release 1.1.
+From release 1.3 the grade builds the grid of section 7.2, with the M8
+straps over rails of their own net, and every rail reaches M9 at every
+strap of its net. The M9 straps, which are the supply pins, are those of
+section 7.2, and the parent must land on every one of them.

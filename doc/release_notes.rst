@@ -2,7 +2,7 @@
 Citrine-IBC release notes
 ==============================
 
-1. Release 1.3
+2. Release 1.3
 ==============
 
 Release 1.3 signs off both grades again, on one supply grid that uses M8 and
@@ -19,7 +19,7 @@ models, and its release run r19 started from an empty build folder as well.
 The fast grade's release run was not run. Its recorded run r18 compared the
 locked files and passed every check.
 
-1.1 Changes from releases 1.1 and 1.2
+2.1 Changes from releases 1.1 and 1.2
 -------------------------------------
 
 - Grid: M8 straps 0.36 um wide, each laid over a rail of its own net on
@@ -40,7 +40,7 @@ locked files and passed every check.
   so that the parent keeps at least half of the 3%.
 - The fast grade's limits file is in the locked set.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The following table gives the main figures of both grades against their
@@ -85,10 +85,10 @@ previous releases. The README, section 1, holds the full table of targets.
      - 52.6%
      - 52.6%
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
-The limits of release 1.2 (section 2.3) apply, but for the grid and the
+The limits of release 1.2 (section 3.3) apply, but for the grid and the
 equivalence. In addition, the DRC check still draws 55 of the 273 windows a
 run, and its report does not name them, so the windows that no run drew
 cannot be listed. The M8 straps carry almost no current with every M9 strap
@@ -96,7 +96,7 @@ fed, and their effect under an uneven feed was not measured. A third of the
 flops hold their value through a mux rather than a clock gate, and 42 groups
 would save about 1.6 mW if gated (``doc/spec.rst``, section 13).
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is the fast grade of Citrine-IBC: the RTL of release 1.1
@@ -110,7 +110,7 @@ GRADE=fast``), and the README names its commit. Release 1.1 stays as it
 was, and every target without ``GRADE`` still builds it. The hand-off set is
 that of release 1.1, written into ``build/fast/handoff``.
 
-2.1 Changes from release 1.1
+3.1 Changes from release 1.1
 ----------------------------
 
 - clk runs at 833 ps in the functional mode. The port budgets keep their
@@ -130,7 +130,7 @@ that of release 1.1, written into ``build/fast/handoff``.
 - The grade has its own sign-off configuration and limits file, and a
   design description with clk and the workload run at 833 ps.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The following table gives the main figures of run r14 against those of
@@ -170,17 +170,17 @@ release 1.1. The README, section 1, holds the full table of targets.
      - 978
      - 978
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
-The limits of release 1.1 (section 3.3) apply, but for the drop. In
+The limits of release 1.1 (section 4.3) apply, but for the drop. In
 addition, the grade's limits file is the project's and not in the locked
 set, the grade draws 1.19 times the current of release 1.1 from the
 parent's grid, which has no M8 lateral paths in the grade, and neither
 release carries spare cells for a metal-only fix (Citrine-IBC integration
 notes, sections 7.3, 12 and 13).
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is the same RTL (commit 9cf9b59) on a smaller L, 203.04 x
@@ -193,7 +193,7 @@ release is tagged ``v1.1``, and the README names its commit. The contents and
 the hand-off set are those of release 1.0 (sections 3.1 and 3.2), with the
 additions below.
 
-3.1 Changes from release 1.0
+4.1 Changes from release 1.0
 ----------------------------
 
 - The outline shrinks from 205.632 x 128.52 um to 203.04 x 126.9 um, and its
@@ -212,7 +212,7 @@ additions below.
   abstract of release 1.0 fails that test.
 - The locked set now holds the testbench beside the limits.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The following table gives the main figures of run r11 against those of
@@ -252,17 +252,17 @@ release 1.0. The README, section 1, holds the full table of targets.
      - 978
      - 978
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
-The limits of release 1.0 (section 4.5) still apply, except that the
+The limits of release 1.0 (section 5.5) still apply, except that the
 overflow beside the crossbar is now 7 tracks after repair and the notch pins
 no longer stand back from their edges. In addition, the drop on VDD rose to
 2.09%, which leaves 0.91% of the 3% to the parent (Citrine-IBC integration
 notes, section 7.3), and the parent routing test approaches each pin only
 straight along its track.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the first hand-off of Citrine-IBC, the intra block copy search
@@ -274,7 +274,7 @@ layout and gave ``SIGNOFF PASS`` with 30 checks passed, the locked limits,
 the known faults and the record among them (``runs/r09_release.rst``). The
 release is tagged ``v1.0``, and the README names its commit.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The following table gives what the release holds.
@@ -303,7 +303,7 @@ The following table gives what the release holds.
    * - run table and run records
      - ``runs/``
 
-4.2 Hand-off set
+5.2 Hand-off set
 ----------------
 
 ``make handoff`` writes the hand-off set from the routed layout into
@@ -335,7 +335,7 @@ full.
    * - ``citrine_ibc_readback.txt``
      - worst slacks of the hand-off set timed alone, against the source
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The following table gives the main figures of run r08, which the release run
@@ -361,7 +361,7 @@ repeated. The README, section 1, holds the full table of targets.
    * - 8x8 candidates per 1,000 cycles (LANES = 4)
      - 978
 
-4.4 Changes since the first sign-off
+5.4 Changes since the first sign-off
 ------------------------------------
 
 The first full sign-off was run r07. Release 1.0 differs from it as follows.
@@ -379,7 +379,7 @@ The first full sign-off was run r07. Release 1.0 differs from it as follows.
   protocol models (``runs/faults.rst``).
 - The locked limits carry the outline as a goal (26,428 um2 at most).
 
-4.5 Known limits
+5.5 Known limits
 ----------------
 
 The following items stay open or qualify the figures. The README, section 3,
