@@ -408,6 +408,15 @@ clock-report: $(FLOW_RESULTS)/6_final.def
 	$(ROUTER_SCRIPT) scripts/clock_report.tcl > $(FLOW_WORK)/clock_report.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/clock_report.log; exit 1; }
 	@tail -20 $(FLOW_WORK)/clock_report.txt
+	@if CLOCK_SLEW_LIMIT=30 CLOCK_CORNERS="slow" \
+	    CLOCK_LIBS_SLOW="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_SS_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
+	    CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	    CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef CLOCK_REPORT=$(FLOW_WORK)/clock_report_case.txt \
+	    $(ROUTER_SCRIPT) scripts/clock_report.tcl > $(FLOW_WORK)/clock_report_case.log 2>&1 \
+	   || ! grep -q 'CLOCK REPORT FAIL: clock .* sink nets without a tree' $(FLOW_WORK)/clock_report_case.log; then \
+	  echo "clock-report: with a slew aim of 30 ps, the gate-driven groups were not found without a tree"; exit 1; \
+	fi
+	@echo "clock-report: with a slew aim of 30 ps the gate-driven groups fail, as expected"
 
 # Every cell of hold repair by the endpoint that it protects, with the clock
 # leaves at both ends, and the scan links by leaf

@@ -85,8 +85,13 @@ set ::report [open $output w]
 # Trees
 # ----------------------------------------------------------------------------
 # A sink is on a tree when the net at its clock pin is driven by a buffer or
-# an inverter. A port, a clock gate or any other cell there means that the
-# sinks of that net were left without a tree.
+# an inverter. A port or any other cell there means that the sinks of that
+# net were left without a tree. The tree builder drives a small gated group
+# (8 to 9 flops in release 1.4) straight from its clock gate, which is a tree
+# of one level as long as the rising slew at every sink stays within the
+# tree's slew aim (CLOCK_SLEW_LIMIT, 60 ps, at the worst corner loaded).
+set slew_limit [expr { [info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 60.0 }]
+set gate_driven {}
 set clocks {}
 foreach clock [all_clocks] {
   if { [llength [get_property $clock sources]] > 0 } {
@@ -130,7 +135,23 @@ foreach clock $clocks {
     }
     set cell [get_cells -of_objects $drivers]
     if { [llength [get_pins -of_objects $cell -filter "direction == input"]] != 1 } {
-      incr untreed
+      if { ![string match ICG* [get_property $cell ref_name]] } {
+        incr untreed
+        continue
+      }
+      set net_sinks [get_pins -of_objects $net -filter "direction == input"]
+      set worst 0.0
+      foreach pin $net_sinks {
+        set slew [get_property $pin slew_max_rise]
+        if { $slew eq "" } {
+          fail "no slew at [get_full_name $pin]"
+        }
+        set worst [expr { max($worst, $slew) }]
+      }
+      lappend gate_driven [list $name [get_full_name $cell] [llength $net_sinks] $worst]
+      if { $worst > $slew_limit } {
+        incr untreed
+      }
     }
   }
   say [format "%-12s %8d %8d %10d %10d" $name [llength $sinks] $macros [llength $nets] $untreed]
@@ -139,6 +160,16 @@ foreach clock $clocks {
   }
   if { $untreed > 0 } {
     lappend failures "clock $name has $untreed sink nets without a tree"
+  }
+}
+if { [llength $gate_driven] > 0 } {
+  say ""
+  say "Gated groups driven straight from their clock gate (rising slew at the sinks, ps)"
+  say [format "%-10s %-50s %6s %8s" clock gate sinks slew]
+  foreach entry $gate_driven {
+    lassign $entry clock_name gate count worst
+    say [format "%-10s %-50s %6d %8.1f%s" $clock_name $gate $count $worst \
+      [expr { $worst > $slew_limit ? "  over $slew_limit" : "" }]]
   }
 }
 
