@@ -21,6 +21,11 @@ EQUIV_RUN = mkdir -p $(2) && tclsh tools/equiv/equiv.tcl -netlist $(1) -dir $(2)
             -hints "$(EQUIV_HINTS)" -wall $(EQUIV_WALL_S) \
             -gatesyn "$(GATESYN)" -eqcheck "$(EQCHECK)"
 
+# $(call EQUIV_RUN_RESET,NETLIST,FOLDER): from both resets held together
+EQUIV_RUN_RESET = mkdir -p $(2) && tclsh tools/equiv/equiv.tcl -netlist $(1) -dir $(2) -reset 1 \
+                  -hints "$(EQUIV_HINTS)" -wall $(EQUIV_WALL_S) \
+                  -gatesyn "$(GATESYN)" -eqcheck "$(EQCHECK)"
+
 # $(call EQUIV_PAIRED,GOLDEN,NETLIST,FOLDER): register by register
 EQUIV_PAIRED = mkdir -p $(3) && tclsh tools/equiv/equiv.tcl -golden $(1) -netlist $(2) -dir $(3) \
                -wall $(EQUIV_WALL_S) -gatesyn "$(GATESYN)" -eqcheck "$(EQCHECK)"

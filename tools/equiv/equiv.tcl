@@ -11,6 +11,7 @@ array set option {
   -gatesyn gatesyn
   -eqcheck eqcheck
   -scan    auto
+  -reset   0
 }
 foreach {key value} $argv {
   if {![info exists option($key)]} {
@@ -178,6 +179,15 @@ set optional {}
 if {$scan} {
   lappend optional "constants: {scan_en: 0}"
 }
+# With -reset 1 the run starts from both resets held together, which the
+# proof of a laid-out netlist against the RTL of release 1.4 needs to find
+# its register relation.
+if {$option(-reset)} {
+  if {$option(-golden) ne ""} {
+    fail "-reset is for a proof against the RTL"
+  }
+  lappend optional "reset: {rst_n: 0, ring_rst_n: 0}" "reset_cycles: 4"
+}
 if {$option(-hints) ne ""} {
   if {![file isdirectory $option(-hints)]} {
     fail "hint folder $option(-hints) is missing"
@@ -329,6 +339,9 @@ if {$option(-golden) eq ""} {
   set allowed [list $certificate $constants $boxes $physical_cells \
     {^the golden powers up in whatever state serves$} \
     {^control_rule: off \(glitches on clocks and resets are not looked for\)$}]
+  if {$option(-reset)} {
+    lappend allowed {^the run starts from a reset, no tick of any clock counted: rst_n=0, ring_rst_n=0, all at once$}
+  }
 } else {
   set certificate {^the Lean checker accepted the certificate of mode strict, register by register$}
   set allowed [list $certificate $constants $boxes $physical_cells \
@@ -353,6 +366,10 @@ foreach clause $clauses {
 }
 if {$scan != [expr {[lsearch -regexp $clauses $constants] >= 0}]} {
   fail "the pass line and the netlist disagree on scan_en held at 0"
+}
+set reset_clause {^the run starts from a reset}
+if {$option(-reset) != [expr {[lsearch -regexp $clauses $reset_clause] >= 0}]} {
+  fail "the pass line and the job disagree on the reset"
 }
 if {[lsearch -regexp $clauses $boxes] < 0} {
   fail "the pass line does not name the eight banks as boxes"
