@@ -108,8 +108,10 @@ scan-shift: $(VT_WRAPPERS)
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist
 # ----------------------------------------------------------------------------
-# The routed netlist is proven equal to the RTL on every compare point. The
-# synthesized netlist is proven equal to the RTL as well, and the routed one
+# The routed netlist is proven equal to the RTL on every compare point, from
+# both resets held together: from any power-up the checker finds no relation
+# between the registers of the RTL of release 1.4 and the routed netlist and
+# gives no answer. The synthesized netlist is proven equal to the RTL as well, and the routed one
 # to it register by register, which is a second chain. Two bad copies of the
 # routed netlist must fail: with cmd_ready and org_ready crossed, the RTL
 # proof must find it different, and with one cell of lane 0's adder tree
@@ -120,13 +122,13 @@ ROUTED_NETLIST  := $(FLOW_RESULTS)/6_final.v
 LANE_PARTIALS   := ^u_rate\.g_lane\[0\]\.u_lane\.partial\[
 
 equiv-final: $(FLOW_RESULTS)/6_final.def $(SYNTH_NETLIST)
-	$(call EQUIV_RUN,$(ROUTED_NETLIST),$(EQUIV_FINAL_DIR)/rtl)
+	$(call EQUIV_RUN_RESET,$(ROUTED_NETLIST),$(EQUIV_FINAL_DIR)/rtl)
 	$(call EQUIV_RUN,$(SYNTH_NETLIST),$(EQUIV_FINAL_DIR)/synthesis_rtl)
 	$(call EQUIV_PAIRED,$(SYNTH_NETLIST),$(ROUTED_NETLIST),$(EQUIV_FINAL_DIR)/synthesis)
 	mkdir -p $(EQUIV_FINAL_DIR)/case
 	sed -f tests/cases/equiv_swapped_ready.sed $(ROUTED_NETLIST) > $(EQUIV_FINAL_DIR)/case/swapped_ready.v
 	! cmp -s $(ROUTED_NETLIST) $(EQUIV_FINAL_DIR)/case/swapped_ready.v
-	! { $(call EQUIV_RUN,$(EQUIV_FINAL_DIR)/case/swapped_ready.v,$(EQUIV_FINAL_DIR)/case/ready); }
+	! { $(call EQUIV_RUN_RESET,$(EQUIV_FINAL_DIR)/case/swapped_ready.v,$(EQUIV_FINAL_DIR)/case/ready); }
 	grep -qx different $(EQUIV_FINAL_DIR)/case/ready/outcome.txt
 	python3 tests/cases/equiv_lane_adder.py $(ROUTED_NETLIST) $(EQUIV_FINAL_DIR)/case/lane_adder.v \
 	  > $(EQUIV_FINAL_DIR)/case/changed.txt
