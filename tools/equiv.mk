@@ -15,10 +15,11 @@ NETLIST       ?= $(SYNTH_NETLIST)
 EQUIV_DIR     ?= build/verify/equiv
 EQUIV_HINTS   ?=
 EQUIV_WALL_S  ?= 1800
+EQUIV_RESET   ?= 0
 
 # $(call EQUIV_RUN,NETLIST,FOLDER)
 EQUIV_RUN = mkdir -p $(2) && tclsh tools/equiv/equiv.tcl -netlist $(1) -dir $(2) \
-            -hints "$(EQUIV_HINTS)" -wall $(EQUIV_WALL_S) \
+            -hints "$(EQUIV_HINTS)" -wall $(EQUIV_WALL_S) -reset $(EQUIV_RESET) \
             -gatesyn "$(GATESYN)" -eqcheck "$(EQCHECK)"
 
 # $(call EQUIV_RUN_RESET,NETLIST,FOLDER): from both resets held together
