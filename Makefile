@@ -371,8 +371,9 @@ signoff-lock:
 signoff-function: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,placement -D stage=3_place -v
 
+# As in equiv-final, the laid-out netlist is proven from both resets.
 equiv-place: $(FLOW_RESULTS)/3_place.def
-	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_RESULTS)/3_place.v
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_RESET=1
 
 signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
