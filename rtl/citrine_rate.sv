@@ -34,9 +34,9 @@ module citrine_rate
   // ==========================================================================
   // Search descriptors
   // ==========================================================================
-  search_t    slot_desc [2];
-  logic [1:0] desc_load;
-  logic [1:0] desc_clk;
+  search_t [1:0] slot_desc;
+  logic [1:0]    desc_load;
+  logic [1:0]    desc_clk;
 
   for (genvar s = 0; s < 2; s++) begin : g_desc
     assign desc_load[s] = srch_start && (srch_desc.slot == 1'(s));
