@@ -2,19 +2,19 @@ name,figure,value
 citrine_ibc,bench_candidates_per_kcycle,978
 citrine_ibc,bench_coding_candidates_per_kcycle,953
 citrine_ibc,bench_cycles,5314
-citrine_ibc,cell_area_um2,6117.53
-citrine_ibc,core_area_um2,25057.8
-citrine_ibc,die_area_um2,25765.8
+citrine_ibc,cell_area_um2,5972.68
+citrine_ibc,core_area_um2,24627.1
+citrine_ibc,die_area_um2,25329.1
 citrine_ibc,excepted_endpoints,208
 citrine_ibc,exceptions,25
-citrine_ibc,hold_slack_ns,0.007216
+citrine_ibc,hold_slack_ns,0.005493
 citrine_ibc,max_delays_ns,1
 citrine_ibc,period_ns,1
-citrine_ibc,power_mw,63.4819
-citrine_ibc,setup_slack_ns,0.042143
-citrine_ibc,synth_cells,36491
-citrine_ibc,timed_endpoints,42107
-citrine_ibc,wire_length_um,304788
+citrine_ibc,power_mw,62.2248
+citrine_ibc,setup_slack_ns,0.041282
+citrine_ibc,synth_cells,33900
+citrine_ibc,timed_endpoints,42260
+citrine_ibc,wire_length_um,314117
 citrine_ibc_fast,bench_candidates_per_kcycle,978
 citrine_ibc_fast,bench_coding_candidates_per_kcycle,953
 citrine_ibc_fast,bench_cycles,5314
