@@ -18,16 +18,16 @@ citrine_ibc,wire_length_um,314117
 citrine_ibc_fast,bench_candidates_per_kcycle,978
 citrine_ibc_fast,bench_coding_candidates_per_kcycle,953
 citrine_ibc_fast,bench_cycles,5314
-citrine_ibc_fast,cell_area_um2,6193.67
-citrine_ibc_fast,core_area_um2,25057.8
-citrine_ibc_fast,die_area_um2,25765.8
+citrine_ibc_fast,cell_area_um2,6047.7
+citrine_ibc_fast,core_area_um2,24627.1
+citrine_ibc_fast,die_area_um2,25329.1
 citrine_ibc_fast,excepted_endpoints,208
 citrine_ibc_fast,exceptions,25
-citrine_ibc_fast,hold_slack_ns,0.012395
+citrine_ibc_fast,hold_slack_ns,0.013246
 citrine_ibc_fast,max_delays_ns,0.833
 citrine_ibc_fast,period_ns,0.833
-citrine_ibc_fast,power_mw,75.8266
-citrine_ibc_fast,setup_slack_ns,0.026536
-citrine_ibc_fast,synth_cells,37186
-citrine_ibc_fast,timed_endpoints,42107
-citrine_ibc_fast,wire_length_um,308135
+citrine_ibc_fast,power_mw,74.1509
+citrine_ibc_fast,setup_slack_ns,0.02181
+citrine_ibc_fast,synth_cells,34966
+citrine_ibc_fast,timed_endpoints,42260
+citrine_ibc_fast,wire_length_um,310901
