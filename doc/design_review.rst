@@ -554,8 +554,9 @@ findings and what was done with each.
        58.5 to 88.6 ps at 833 ps) were not the ones it named.
      - moderate
      - Spec 13.4 derives the budget (about 630 ps to ENA at 833 ps and SS).
-       On the fast grade's own layout the worst enable has 144.0 ps (search
-       issue entry 1), so no enable is moved a cycle earlier.
+       On the fast grade's recorded layout (run r24) the worst enable has
+       106.9 ps at SS (search issue entry 1; 144.0 ps on trial t20), so no
+       enable is moved a cycle earlier.
      - gate_enable class of the fast grade's recorded run
    * - DR-53
      - The 64-flop rule was argued from branch skew, which does not grow

@@ -22,10 +22,9 @@ layout of the last full sign-off run, and ends with ``make handoff-check``
    * - source of every file below
      - the layout of the last full sign-off run
    * - sign-off runs of that layout
-     - r11 (``runs/r10_outline.rst``) and the release run r12
-       (``runs/r12_release.rst``); for the fast grade (section 13), in
-       ``build/fast/handoff``, r14 and the release run r15
-       (``runs/r13_fast_grade.rst``)
+     - release 1.4: r23 and the release run r25; for the fast grade
+       (section 13), in ``build/fast/handoff``, r24 and the release run r26
+       (``runs/r21_release_1_4.rst``)
 
 The following table lists the files. Files marked as copied are the routed
 layout's own. The others are written by ``make handoff`` from that layout.
@@ -107,7 +106,8 @@ The core clock tree enters at the bottom edge and is balanced at the inner
 corner. The ring node crosses to the core only through its own handshake, so
 the two clocks need no phase relation. The following table gives the
 insertion delay from the clock pin to the registers, from the clock report
-of the routed design, and the limits of the timing views.
+of the routed design of release 1.4 (run r23), and the limits of the timing
+views.
 
 .. list-table::
    :header-rows: 1
@@ -118,15 +118,15 @@ of the routed design, and the limits of the timing views.
      - Minimum period, SS (ps)
      - Largest minimum pulse width, SS (ps)
    * - clk
-     - 211.5 to 268.1
-     - 122.2 to 159.7
-     - 969.4
-     - 100.3
+     - 210.1 to 279.4
+     - 124.6 to 163.5
+     - 967.9
+     - 114.7
    * - ring_clk
-     - 117.8 to 142.2
-     - 66.6 to 80.2
-     - 509.3
-     - 56.0
+     - 125.1 to 153.0
+     - 69.5 to 87.2
+     - 472.8
+     - 88.7
 
 The timing views carry this delay in their clock-to-output arcs and input
 checks, so the parent's tree needs no allowance of its own for it.
@@ -298,35 +298,39 @@ the credit, on the hand-off side and, where it differs, on the source side
      - Hold (ps)
    * - func
      - SS
-     - +36.3
-     - +14.5
+     - +32.1
+     - +20.2
    * - func
      - TT
-     - +156.3
-     - +9.3
+     - +170.5
+     - +11.8
    * - func
      - FF
-     - +216.4
-     - +4.6
+     - +223.2
+     - +4.5
    * - shift
      - SS
-     - +620.3
-     - +14.5
+     - +514.9
+     - +20.2
    * - shift
      - TT
-     - +879.5
-     - +9.3
+     - +897.0
+     - +11.8
    * - shift
      - FF
-     - +912.7
-     - +4.6
+     - +924.4
+     - +4.5
 
 These are the router's own figures on its extraction, for the hand-off set
-of the 1.0 GHz grade of release 1.3 (layout of runs r17 and r19), where both sides
-agree. Sign-off extracts afresh and gave +42.1 ps of setup at SS and
-+7.2 ps of hold at FF on the same layout (README, section 1). The fast
-grade's set (layout of run r18) reads +21.3 ps of setup at SS and +12.8 ps
-of hold at FF in the functional mode, also equal on both sides.
+of the 1.0 GHz grade of release 1.4 (layout of run r23), where both sides
+agree. Sign-off extracts afresh and gave +41.3 ps of setup at SS and
++5.5 ps of hold at FF on the same layout (README, section 1). The fast
+grade's set (layout of run r24) reads +10.3 ps of setup at SS and
++13.4 ps of hold at FF in the functional mode, also equal on both
+sides. Without the common-path credit the worst hold reads -4.3 ps at SS,
+-8.2 ps at TT and -9.7 ps at FF on the 1.0 GHz set (release 1.3: +0.1,
+-3.6 and -6.5 ps), on port paths whose credit a plain file can not give
+(section 5).
 
 7. Abstract, routing and power
 ==============================
@@ -389,8 +393,8 @@ M8 holds horizontal straps 0.36 um wide, each centred on one M1/M2 rail of
 its own net and as long as that rail segment. They lie on rows 15 (VDD) and
 36 (VSS) of every 40 rows (10.8 um), which puts the VDD straps at
 y = 5.13 + 10.8 k um and the VSS straps at y = 10.8 k um. The following
-table gives them for the routed layout of run r17, which the fast grade's
-repeats.
+table gives them for the routed layout of run r23 (release 1.4), which the
+fast grade's repeats.
 
 .. list-table::
    :header-rows: 1
@@ -400,14 +404,15 @@ repeats.
      - Rows
      - Lengths (um)
    * - VDD
-     - 24
+     - 25
      - 12
-     - 200.88 across the lower arm, 99.36 to 99.47 across the upper arm,
-       12.20 in the channels between banks
+     - 199.15 across the lower arm, 98.5 to 98.6 across the upper arm,
+       11.77 and 13.06 in the channels between banks
    * - VSS
      - 23
      - 11
-     - the same, and one of 12.84
+     - 199.2 across the lower arm, 98.5 to 98.6 across the upper arm,
+       11.77 and 12.41 in the channels
 
 M8 also holds the landing pads of the via stacks under each M9 strap at
 every rail. No M8 shape of one net stands over a stack of the other, and
@@ -437,6 +442,26 @@ what is left for the parent's own drop down to the straps.
      - Rail
      - Block (at the straps to the worst cell)
      - Left for the parent
+   * - release 1.4, 1.0 GHz (run r23)
+     - 62.22 mW
+     - VDD
+     - 0.76% (5.33 mV)
+     - 2.24% (15.7 mV)
+   * - release 1.4, 1.0 GHz (run r23)
+     - 62.22 mW
+     - VSS
+     - 0.85% (5.92 mV)
+     - 2.15% (15.1 mV)
+   * - release 1.4, fast grade, 1.2 GHz (run r24)
+     - 74.15 mW
+     - VDD
+     - 1.42% (9.97 mV)
+     - 1.58% (11.0 mV)
+   * - release 1.4, fast grade, 1.2 GHz (run r24)
+     - 74.15 mW
+     - VSS
+     - 1.19% (8.33 mV)
+     - 1.81% (12.7 mV)
    * - release 1.3, 1.0 GHz (run r17)
      - 63.48 mW
      - VDD
@@ -490,11 +515,12 @@ results.
      - Router markers
      - Nets through block obstructions
      - Result
-   * - release 1.1 (``build/handoff/citrine_ibc.lef``)
+   * - release 1.4, 1.0 GHz and fast grade (``build/handoff/citrine_ibc.lef``
+       and ``build/fast/handoff/citrine_ibc.lef``)
      - 371 of 371
      - 0
      - 0
-     - pass
+     - pass (both)
    * - release 1.0 (kept as ``tests/cases/parent_abstract_v10.lef``)
      - 371 of 371
      - 215, at the 43 M5 notch pins
@@ -758,7 +784,8 @@ CLK_PERIOD_PS. The plain hand-off files give the figures as numbers.
 --------------------------------
 
 The following table gives the insertion delay of the grade's tree, from the
-clock report of its routed design, and the limits of its timing views.
+clock report of its routed design in release 1.4 (run r24), and the limits
+of its timing views.
 
 .. list-table::
    :header-rows: 1
@@ -769,18 +796,19 @@ clock report of its routed design, and the limits of its timing views.
      - Minimum period, SS (ps)
      - Largest minimum pulse width, SS (ps)
    * - clk
-     - 198.0 to 252.6
-     - 115.9 to 150.3
-     - 811.7
-     - 128.1
+     - 205.9 to 264.8
+     - 119.2 to 153.1
+     - 822.7
+     - 121.2
    * - ring_clk
-     - 115.8 to 144.5
-     - 66.8 to 81.1
-     - 676.4
-     - 72.2
+     - 119.3 to 146.9
+     - 66.4 to 83.8
+     - 477.8
+     - 98.7
 
 The following table gives the worst slack of the read-back check of the
-grade's hand-off set, with common-path credit. The source side gives the
+grade's hand-off set of release 1.4 (layout of run r24), with common-path
+credit. The source side gives the
 same figures.
 
 .. list-table::
@@ -792,28 +820,28 @@ same figures.
      - Hold (ps)
    * - func
      - SS
-     - +21.3
-     - +34.3
+     - +10.3
+     - +35.7
    * - func
      - TT
-     - +126.2
-     - +22.2
+     - +114.5
+     - +22.1
    * - func
      - FF
-     - +167.2
-     - +12.8
+     - +165.2
+     - +13.4
    * - shift
      - SS
-     - +668.7
-     - +34.3
+     - +387.3
+     - +35.7
    * - shift
      - TT
-     - +727.2
-     - +22.2
+     - +719.0
+     - +22.1
    * - shift
      - FF
-     - +756.4
-     - +12.8
+     - +751.9
+     - +13.4
 
 13.3 Grid
 ---------

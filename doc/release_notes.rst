@@ -2,6 +2,113 @@
 Citrine-IBC release notes
 ==============================
 
+1. Release 1.4
+==============
+
+Release 1.4 puts every register group of 8 bits or more that held its value
+through a recirculating mux behind a clock gate, in both grades, with the
+function at every port and in every cycle unchanged. The new RTL (frozen at
+commit a777531) is proven equal to the RTL of 9cf9b59 at every output
+(``make equiv-rtl``), and the locked testbench and both locked limits files
+are those of release 1.3. The removed hold muxes took the routed
+utilization below its band, so the outline was derived again, and both
+grades move to the smaller L of 201.312 x 125.82 um with every pin on the
+same edge in the same order as in release 1.1. ``make signoff THREADS=8``
+builds the 1.0 GHz grade and ``make signoff GRADE=fast THREADS=8`` the fast
+grade (``runs/r21_release_1_4.rst``).
+
+1.1 Changes from release 1.3
+----------------------------
+
+- 65 clock gates on the hold groups of spec section 13.4, 99 in all; the
+  groups that stay on a hold mux are listed in ``doc/hold_groups.tsv``.
+- Enables come from registered state. The result beat gate leaves res_ready
+  in its data term, and the tracker rows leave ref_adv there.
+- Outline 201.312 x 125.82 um (25,329 um2 bounding rectangle) with the notch
+  of 100.656 x 62.91 um, against 203.04 x 126.9 um. The notch pins and clk
+  moved with the inner corner, the bottom and left pins by up to about 1 um
+  along their edges, and the M9 straps 0.864 um left
+  (``doc/integration.rst``, section 4).
+- Both grades place the pin plan of release 1.4; the pin check compares
+  each grade with it and every pin's edge and order with release 1.1.
+- ``make gating-check`` (CI) and ``make gating-report`` (sign-off) fail on
+  an unlisted hold group of 8 bits or more.
+- ``make path-classes`` gives the enable slack of every gate, and ``make
+  clock-report`` the insertion and skew of every gated branch.
+- The RTL proof of the placed and routed netlists runs from both resets
+  held together.
+
+1.2 Figures
+-----------
+
+The following table gives the main figures of both grades against release
+1.3. The README, section 1, holds the full table of targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, r17
+     - 1.0 GHz, r23
+     - fast, r18
+     - fast, r24
+   * - setup slack at SS, functional mode
+     - +42.1 ps
+     - +41.3 ps
+     - +26.5 ps
+     - +21.8 ps
+   * - hold slack, worst mode and corner (FF)
+     - +7.2 ps
+     - +5.5 ps
+     - +12.4 ps
+     - +13.2 ps
+   * - worst clock gate enable at SS
+     - +461.7 ps
+     - +212.7 ps
+     - not measured
+     - +106.9 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.20%, 0.92%
+     - 0.76%, 0.85%
+     - 1.30%, 1.17%
+     - 1.42%, 1.19%
+   * - power of the workload at TT (estimate)
+     - 63.48 mW
+     - 62.22 mW
+     - 75.83 mW
+     - 74.15 mW
+   * - logic power without the banks, TT
+     - 16.83 mW
+     - 15.68 mW
+     - 20.14 mW
+     - 18.49 mW
+   * - flops behind a clock gate
+     - 57.4%
+     - 88.1%
+     - 57.4%
+     - 88.1%
+   * - standard-cell instances, SLVT share
+     - 40,890, 5.83%
+     - 39,310, 4.87%
+     - 41,968, 8.06%
+     - 40,325, 6.56%
+   * - utilization of the free rows
+     - 52.0% of 11,909 um2
+     - 52.2% of 11,587 um2
+     - 52.6% of 11,909 um2
+     - 52.8% of 11,587 um2
+
+1.3 Known limits
+----------------
+
+The limits of release 1.3 (section 2.3) apply, but for clock gating. In
+addition, the laid-out netlists are proven equal to the RTL from both
+resets held together, while the proofs of the synthesized netlist keep the
+claim from any power-up. 156 flops still hold through a mux (155 in the
+fast grade), among them the listed groups of ``doc/hold_groups.tsv``. The
+fast grade's drop of 1.42% on VDD leaves 0.08% to the goal of 1.5%. A parent
+that placed releases 1.1 to 1.3 must follow the new outline and pins.
+
 2. Release 1.3
 ==============
 

@@ -852,23 +852,31 @@ following table gives the three proofs.
      - Compare points
    * - A, RTL to routed netlist
      - the RTL, as the synthesis tool's reference writer gives it
-     - every power-up state of the netlist acts as one of the RTL,
-       registers free (merged or dropped registers allowed)
-     - 787: 85 outputs, 600 bank pins and 102 register inputs; the other
-       registers are covered through the points that they reach
+     - from release 1.4, every run of the netlist from both resets held
+       together acts as one of the RTL, registers free (merged or dropped
+       registers allowed); in release 1.3 from every power-up state
+     - 982 in release 1.4 (787 in 1.3): the outputs, 600 bank pins and
+       register inputs; the other registers are covered through the points
+       that they reach
    * - B, RTL to synthesized netlist
      - as in A
-     - as in A
-     - 795 (the 8 scan_out bits as well)
+     - every power-up state of the netlist acts as one of the RTL,
+       registers free
+     - 990 in release 1.4 (795 in 1.3, the 8 scan_out bits as well)
    * - C, synthesized to routed netlist
      - the synthesized netlist of the same grade
      - register by register, each routed flop the same as its synthesized
        partner or its complement from power-up on
-     - 17,057: 85 outputs, 600 bank pins and 16,372 register inputs of the
-       8,169 registers (8,135 flops and 34 clock gates)
+     - 17,252 in release 1.4 (17,057 in 1.3, with 8,169 registers: 8,135
+       flops and 34 clock gates); 99 clock gates in release 1.4
 
 Proof A alone is a complete chain from the routed netlist to the RTL, and
-B with C is a second one. No compare point rests on simulation. The
+B with C is a second one, which holds from every power-up state. On the
+routed netlist of release 1.4 proof A from every power-up passed once in
+42 s (run r21) and gave no answer after 570 s in another run on the same
+netlist with the machine loaded ("no relation between the registers was
+found"), so from release 1.4 it runs from both resets held together, where
+it passes in about 70 s. No compare point rests on simulation. The
 assumptions that the pass lines name are the following.
 
 - scan_en is held at 0 in the routed netlist, and scan_out is dropped,
@@ -1259,12 +1267,13 @@ leaves the parent 1.70% on VDD (0.91% in release 1.1) and 1.83% on VSS
 13. Clock gating
 ================
 
-The RTL gates the clock of every register group whose enable is known at
-design time and which is large enough to repay a gate: the lane stages,
-the capture words, the original buffer, part of the ranker and the ring,
-with 34 clock gates behind ``citrine_clock_gate``. Other registers with an
-enable hold their value through a recirculating mux. This section measures
-how far that goes, from the routed netlist of each grade.
+The RTL gates the clock of every register group of 8 bits or more that
+has an enable, with 99 clock gates behind ``citrine_clock_gate`` from
+release 1.4 (34 in releases 1.0 to 1.3: the lane stages, the capture words,
+the original buffer, part of the ranker and the ring). The groups that stay
+on a recirculating hold mux are listed in section 13.4. This section
+measures the coverage from the routed netlist of each grade, gives the
+release 1.3 figures that led to the change, and the plan of release 1.4.
 
 13.1 Method
 -----------
@@ -1293,8 +1302,21 @@ at 1.0 GHz and breaks even in the fast grade, whose ring runs no faster.
 13.2 Coverage
 -------------
 
-The two grades have the same 8,135 registers. The following table gives
-their classes in the 1.0 GHz grade (gating report of run r17). The fast
+The two grades have the same 8,135 registers. In the 1.0 GHz grade of
+release 1.4, 7,163 of them (88.1%) are behind a clock gate, 156 (1.9%) hold
+through a mux and 816 (10.0%) are loaded every cycle (gating report of run
+r23), and 7,163, 155 and 817 in the fast grade (run r24). The only hold group of 8 bits or more is pass_bx and pass_by,
+which section 13.4 lists. The logic draws 15.68 mW at TT on the workload in
+the 1.0 GHz grade against 16.83 mW in release 1.3: the clock network rises
+from 3.00 to 3.60 mW with the gates and their branches, the registers fall
+from 9.39 to 7.71 mW and the other logic from 4.45 to 4.37 mW. The saving of
+1.15 mW is about 70% of the 1.60 mW that section 13.3 estimated, which
+counted the clock pins and hold muxes alone. In the fast grade the logic
+draws 18.49 mW against 20.14 mW (4.24 mW clock network, 8.82 mW registers,
+5.43 mW other logic), a saving of 1.65 mW against the estimate of 1.86 mW.
+
+The following table gives the classes of release 1.3 in the 1.0 GHz grade
+(gating report of run r17). The fast
 grade's netlist (run r18) gives 4,670, 2,648 and 817, since one hold flop
 became one loaded every cycle in its synthesis at high effort.
 

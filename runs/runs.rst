@@ -321,3 +321,49 @@ fill) with its share of the free row area.
      - 6 (6 after repair)
      - 0 (deck passes)
      - 6,118 (52.0 with taps)
+   * - t18
+     - none (trial, section 3 of r21_release_1_4, RTL of release 1.4 on the
+       outline of release 1.1)
+     - GDS, floorplan check and path classes
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - 0
+     - 6,049 (50.8 with taps)
+   * - t20
+     - 147281e (both grades, section 1 of r21_release_1_4)
+     - GDS, sign-off slack and electrical
+     - +31.8 (1.0 GHz), +19.8 (833 ps)
+     - 0
+     - +7.1, +12.4 (FF)
+     - not recorded
+     - 0
+     - not recorded (52.4 and 52.6 with taps)
+   * - r21
+     - ad1ef3b
+     - GDS, sign-off (RTL check failed: memory of two write clocks)
+     - +31.8
+     - 0
+     - +7.1 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 6,004 (52.4 with taps)
+   * - r23
+     - a777531
+     - GDS, sign-off (release 1.4, 1.0 GHz, recorded)
+     - +41.3
+     - 0
+     - +5.5 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 5,973 (52.2 with taps)
+   * - r24
+     - a777531
+     - GDS, sign-off (release 1.4, fast grade, recorded)
+     - +21.8 (833 ps)
+     - 0
+     - +13.2 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 6,048 (52.8 with taps)
