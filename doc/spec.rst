@@ -1462,7 +1462,7 @@ proves (section 11.4). The gates follow five rules.
   unknown value until their first load, which is also what the hold mux gave.
 
 Release 1.4 adds 65 gates to the 34 of release 1.3. In the synthesized
-netlist 7,163 flops are then gated, 156 hold through a mux and 816 are
+netlist 7,163 flops are then gated, 155 hold through a mux and 817 are
 loaded every cycle (``make gating-check``). The following table gives the
 new gates by unit.
 
