@@ -77,7 +77,7 @@ files with an empty build folder.
      - ``.ci/run`` in a fresh clone of b4bf732 with an empty HOME, while r23
        ran
      - ci: 20 passed, 0 failed, 25 minutes (the RTL then still had the
-       unpacked descriptors; a run at 4eaea42 was running when this record was written)
+       unpacked descriptors; at 4eaea42, the code of the release, ci: 20 passed, 0 failed, 27 minutes while r26 ran on the same machine)
 
 Each grade needs a recorded run and a release run, because the sign-off
 command writes the record only in a run of its own and a release run
