@@ -74,10 +74,11 @@ files with an empty build folder.
        4eaea42, layout built in the fresh folder
      - running when this record was written
    * - CI
-     - ``.ci/run`` in a fresh clone of b4bf732 with an empty HOME, while r23
-       ran
-     - ci: 20 passed, 0 failed, 25 minutes (the RTL then still had the
-       unpacked descriptors; at 4eaea42, the code of the release, ci: 20 passed, 0 failed, 27 minutes while r26 ran on the same machine)
+     - ``.ci/run`` in fresh clones with an empty HOME, at b4bf732 (the RTL
+       still with the unpacked descriptors) while r23 ran, and at 4eaea42,
+       the code of the release, while r26 ran
+     - ci: 20 passed, 0 failed in both, 25 and 27 minutes on the loaded
+       machine
 
 Each grade needs a recorded run and a release run, because the sign-off
 command writes the record only in a run of its own and a release run
