@@ -22,7 +22,7 @@ layout of the last full sign-off run, and ends with ``make handoff-check``
    * - source of every file below
      - the layout of the last full sign-off run
    * - sign-off runs of that layout
-     - release 1.4: r23 and the release run r25; for the fast grade
+     - release 1.4: r23, whose release run was not run; for the fast grade
        (section 13), in ``build/fast/handoff``, r24 and the release run r26
        (``runs/r21_release_1_4.rst``)
 

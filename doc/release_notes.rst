@@ -15,7 +15,11 @@ utilization below its band, so the outline was derived again, and both
 grades move to the smaller L of 201.312 x 125.82 um with every pin on the
 same edge in the same order as in release 1.1. ``make signoff THREADS=8``
 builds the 1.0 GHz grade and ``make signoff GRADE=fast THREADS=8`` the fast
-grade (``runs/r21_release_1_4.rst``).
+grade. Runs r23 and r24 recorded both grades from empty build folders
+beside the locked files, each with ``SIGNOFF PASS`` and every own step
+passing, and the release run r26 applied the release bars to the fast
+grade. The 1.0 GHz grade's release run was not run for lack of time
+(``runs/r21_release_1_4.rst``).
 
 1.1 Changes from release 1.3
 ----------------------------

@@ -72,7 +72,9 @@ files with an empty build folder.
    * - r26
      - ``make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--release`` at
        4eaea42, layout built in the fresh folder
-     - running when this record was written
+     - ``SIGNOFF PASS``, 30 checks with lock, faults (11 of 11) and record
+       (18 of 18 figures as r24 recorded them), 13 of 13 own steps; layout
+       byte-equal to r24's
    * - CI
      - ``.ci/run`` in fresh clones with an empty HOME, at b4bf732 (the RTL
        still with the unpacked descriptors) while r23 ran, and at 4eaea42,
@@ -95,6 +97,13 @@ follows::
    r24  figures: ... cell_area_um2=6047.7 ... power_mw=74.151 period_ns=0.833 setup_slack_ns=0.02181 hold_slack_ns=0.013246 ...
    r24  SIGNOFF PASS citrine_ibc_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
    r24  signoff: 13 passed, 0 failed
+
+and the release run of the fast grade::
+
+   r26  PASS  faults       11 of 11 items passed, 912 s
+   r26  PASS  record       18 of 18 items passed, 0 s
+   r26  SIGNOFF PASS citrine_ibc_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   r26  signoff: 13 passed, 0 failed
 
 2. Plan, review and RTL
 =======================

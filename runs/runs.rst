@@ -367,3 +367,12 @@ fill) with its share of the free row area.
      - not recorded
      - 0 (deck passes)
      - 6,048 (52.8 with taps)
+   * - r26
+     - 4eaea42
+     - GDS, release sign-off (release 1.4, fast grade)
+     - +21.8 (833 ps)
+     - 0
+     - +13.2 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 6,048 (52.8 with taps)
