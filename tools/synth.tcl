@@ -66,8 +66,13 @@ set_keep_hierarchy -all -across
 # ----------------------------------------------------------------------------
 # Design and constraints
 # ----------------------------------------------------------------------------
-set sources [list rtl/citrine_pkg.sv]
-foreach path [lsort [glob rtl/*.sv]] {
+# SYNTH_RTL_DIR names another copy of the RTL, the patched one of an ECO.
+set rtl_dir rtl
+if {[info exists ::env(SYNTH_RTL_DIR)] && $::env(SYNTH_RTL_DIR) ne ""} {
+    set rtl_dir $::env(SYNTH_RTL_DIR)
+}
+set sources [list $rtl_dir/citrine_pkg.sv]
+foreach path [lsort [glob $rtl_dir/*.sv]] {
     if {$path ni $sources} { lappend sources $path }
 }
 # LANES is 4 unless CITRINE_LANES names another size for a trial run.

@@ -14,10 +14,12 @@ EQCHECK ?= eqcheck
 # Synthesis
 # ----------------------------------------------------------------------------
 # Runs from the project root and writes the netlist, its SDC and the reports
-# into SYNTH_DIR.
+# into SYNTH_DIR. SYNTH_RUN takes the folder as its argument, and
+# SYNTH_RTL_DIR in its environment names another copy of the RTL.
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/citrine_ibc.v
-SYNTH_COMMAND  = $(GATESYN) tools/synth.tcl $(SYNTH_DIR)
+SYNTH_RUN      = $(GATESYN) tools/synth.tcl
+SYNTH_COMMAND  = $(SYNTH_RUN) $(SYNTH_DIR)
 
 # ----------------------------------------------------------------------------
 # Place and route

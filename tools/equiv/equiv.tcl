@@ -12,6 +12,9 @@ array set option {
   -eqcheck eqcheck
   -scan    auto
   -reset   0
+  -rtl     rtl
+  -hold    ""
+  -registers paired
 }
 foreach {key value} $argv {
   if {![info exists option($key)]} {
@@ -69,8 +72,8 @@ foreach library $libraries {
   }
 }
 
-set sources [list rtl/citrine_pkg.sv]
-foreach path [lsort [glob rtl/*.sv]] {
+set sources [list $option(-rtl)/citrine_pkg.sv]
+foreach path [lsort [glob $option(-rtl)/*.sv]] {
   if {$path ni $sources} {
     lappend sources $path
   }
@@ -175,16 +178,35 @@ if {$option(-golden) ne ""} {
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
-set optional {}
+# -hold holds more inputs at constants, as NAME=VALUE words
+set held {}
 if {$scan} {
-  lappend optional "constants: {scan_en: 0}"
+  dict set held scan_en 0
 }
+foreach word $option(-hold) {
+  if {![regexp {^([A-Za-z_][A-Za-z0-9_]*(\[[0-9]+\])?)=([01])$} $word -> name - value]} {
+    fail "-hold takes NAME=0 or NAME=1, not '$word'"
+  }
+  dict set held $name $value
+}
+set optional {}
+if {[dict size $held]} {
+  set pairs {}
+  dict for {name value} $held {
+    lappend pairs "'$name': $value"
+  }
+  lappend optional "constants: {[join $pairs {, }]}"
+}
+if {$option(-registers) ni {paired free}} {
+  fail "-registers is paired or free"
+}
+set free_golden [expr {$option(-golden) ne "" && $option(-registers) eq "free"}]
 # With -reset 1 the run starts from both resets held together, which the
 # proof of a laid-out netlist against the RTL of release 1.4 needs to find
 # its register relation.
 if {$option(-reset)} {
-  if {$option(-golden) ne ""} {
-    fail "-reset is for a proof against the RTL"
+  if {$option(-golden) ne "" && !$free_golden} {
+    fail "-reset is for a proof with free registers"
   }
   lappend optional "reset: {rst_n: 0, ring_rst_n: 0}" "reset_cycles: 4"
 }
@@ -200,7 +222,13 @@ set quoted {}
 foreach library $libraries {
   lappend quoted '$library'
 }
-set template_name [expr {$option(-golden) eq "" ? "citrine_ibc.yaml.in" : "citrine_ibc_paired.yaml.in"}]
+if {$option(-golden) eq ""} {
+  set template_name citrine_ibc.yaml.in
+} elseif {$free_golden} {
+  set template_name citrine_ibc_netlists.yaml.in
+} else {
+  set template_name citrine_ibc_paired.yaml.in
+}
 set channel [open [file join [file dirname [info script]] $template_name] r]
 set template [read $channel]
 close $channel
@@ -266,8 +294,13 @@ if {[file isfile $report_path]} {
 
 # Only cells without pins may be dropped, which after placement are the taps
 set physical [regexp -all -line {^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s} $netlist_text]
+set golden_physical 0
+if {$option(-golden) ne ""} {
+  set golden_physical [regexp -all -line {^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s} $golden_text]
+}
 set dropped 0
-regexp {instances dropped: [0-9]+ in the golden, ([0-9]+) in the candidate} $verdict -> dropped
+set golden_dropped 0
+regexp {instances dropped: ([0-9]+) in the golden, ([0-9]+) in the candidate} $verdict -> golden_dropped dropped
 
 puts "netlist  $netlist"
 puts "scan     [expr {$scan ? {scan_en held at 0, scan_out dropped} : {none}}]"
@@ -280,7 +313,7 @@ puts "verdict  $verdict"
 # The outcome in plain words, for scripts outside this folder
 set outcomes {0 equivalent 1 different 2 "no answer" 3 "netlist refused" 4 "job refused" 5 "did not run" 124 "out of time"}
 set outcome [expr {[dict exists $outcomes $status] ? [dict get $outcomes $status] : "exit $status"}]
-if {$status == 0 && $dropped != $physical} {
+if {$status == 0 && ($dropped != $physical || $golden_dropped != $golden_physical)} {
   set outcome "cells dropped"
 }
 
@@ -332,9 +365,9 @@ lappend clauses [string trim $clause]
 # Taps, fillers and decaps are dropped from a placed netlist, which the
 # pass line names; their count is checked against the netlist below.
 set boxes {^boxes, compared at their pins alone: 8$}
-set constants {^inputs held at constants: scan_en=0$}
-set physical_cells {^instances dropped: 0 in the golden, [0-9]+ in the candidate$}
-if {$option(-golden) eq ""} {
+set constants {^inputs held at constants: }
+set physical_cells {^instances dropped: [0-9]+ in the golden, [0-9]+ in the candidate$}
+if {$option(-golden) eq "" || $free_golden} {
   set certificate {^the Lean checker accepted the certificate of mode replace, with registers free \(not paired one to one\)$}
   set allowed [list $certificate $constants $boxes $physical_cells \
     {^the golden powers up in whatever state serves$} \
@@ -364,8 +397,21 @@ foreach clause $clauses {
   }
   puts "assumes  $clause"
 }
-if {$scan != [expr {[lsearch -regexp $clauses $constants] >= 0}]} {
-  fail "the pass line and the netlist disagree on scan_en held at 0"
+# The held inputs that the pass line names must be those of the job
+set named {}
+set clause_index [lsearch -regexp $clauses $constants]
+if {$clause_index >= 0} {
+  set list [regsub $constants [lindex $clauses $clause_index] ""]
+  foreach item [split $list ","] {
+    lappend named [string trim $item]
+  }
+}
+set asked {}
+dict for {name value} $held {
+  lappend asked "$name=$value"
+}
+if {[lsort $named] ne [lsort $asked]} {
+  fail "the pass line holds [join $named {, }], the job [join $asked {, }]"
 }
 set reset_clause {^the run starts from a reset}
 if {$option(-reset) != [expr {[lsearch -regexp $clauses $reset_clause] >= 0}]} {
@@ -376,5 +422,8 @@ if {[lsearch -regexp $clauses $boxes] < 0} {
 }
 if {$dropped != $physical} {
   fail "the proof dropped $dropped cells of the netlist, but it holds $physical taps, fillers and decaps"
+}
+if {$golden_dropped != $golden_physical} {
+  fail "the proof dropped $golden_dropped cells of the golden, but it holds $golden_physical taps, fillers and decaps"
 }
 puts "EQUIV PASS"
