@@ -39,6 +39,12 @@ VERIFY_DIR   := $(BUILD)/verify
 EQUIV_DIR    := $(BUILD)/verify/equiv
 FLOW_RESULTS := $(BUILD)/flow/results/asap7/citrine_ibc/base
 
+# The checks of a routed design read it from FINAL_RESULTS and write into
+# FINAL_WORK and FINAL_VERIFY. The ECO points them at its own flow variant.
+FINAL_RESULTS ?= $(FLOW_RESULTS)
+FINAL_WORK    ?= $(BUILD)/flow
+FINAL_VERIFY  ?= $(BUILD)/verify
+
 include tools/tools.mk
 include mk/bench.mk
 include mk/parent.mk
@@ -161,17 +167,17 @@ check-pins: $(FLOW_RESULTS)/3_place.def
 	  --supply $(SUPPLY_PLAN)
 	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/3_place.def $(PINS_ORDER)
 
-check-pins-final: $(FLOW_RESULTS)/6_final.def
-	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/6_final.def --compare $(PINS_PLAN) \
+check-pins-final: $(FINAL_RESULTS)/6_final.def
+	python3 scripts/pin_positions.py --def $(FINAL_RESULTS)/6_final.def --compare $(PINS_PLAN) \
 	  --supply $(SUPPLY_PLAN)
-	python3 scripts/pin_positions.py --def $(FLOW_RESULTS)/6_final.def $(PINS_ORDER)
-	@python3 tests/cases/pins_supply_moved.py $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/pins_supply_moved.def
-	@if python3 scripts/pin_positions.py --def $(FLOW_WORK)/pins_supply_moved.def --compare $(PINS_PLAN) \
-	     --supply $(SUPPLY_PLAN) > $(FLOW_WORK)/pins_supply_case.log 2>&1 \
-	   || ! grep -q '^FAIL pin_positions  1 supply shapes missing and 1 added' $(FLOW_WORK)/pins_supply_case.log; then \
-	  echo "check-pins-final: a moved M9 supply shape was not found"; cat $(FLOW_WORK)/pins_supply_case.log; exit 1; \
+	python3 scripts/pin_positions.py --def $(FINAL_RESULTS)/6_final.def $(PINS_ORDER)
+	@python3 tests/cases/pins_supply_moved.py $(FINAL_RESULTS)/6_final.def $(FINAL_WORK)/pins_supply_moved.def
+	@if python3 scripts/pin_positions.py --def $(FINAL_WORK)/pins_supply_moved.def --compare $(PINS_PLAN) \
+	     --supply $(SUPPLY_PLAN) > $(FINAL_WORK)/pins_supply_case.log 2>&1 \
+	   || ! grep -q '^FAIL pin_positions  1 supply shapes missing and 1 added' $(FINAL_WORK)/pins_supply_case.log; then \
+	  echo "check-pins-final: a moved M9 supply shape was not found"; cat $(FINAL_WORK)/pins_supply_case.log; exit 1; \
 	fi
-	@rm -f $(FLOW_WORK)/pins_supply_moved.def
+	@rm -f $(FINAL_WORK)/pins_supply_moved.def
 	@echo "check-pins-final: the routed DEF with one M9 supply shape moved failed, as expected"
 
 # Every rail reaches M9 through a stack at every M9 strap of its net. The
@@ -179,17 +185,17 @@ check-pins-final: $(FLOW_RESULTS)/6_final.def
 # $(call RAIL_FEEDS,DEF)
 RAIL_FEEDS = python3 scripts/rail_feeds.py --def $(1) && \
   sed '0,/NEW M2 0 + SHAPE STRIPE ( [0-9]* [0-9]* ) VIA23/{/NEW M2 0 + SHAPE STRIPE ( [0-9]* [0-9]* ) VIA23/d}' $(1) \
-    > $(FLOW_WORK)/rail_feeds_case.def && \
-  { ! python3 scripts/rail_feeds.py --def $(FLOW_WORK)/rail_feeds_case.def > $(FLOW_WORK)/rail_feeds_case.log 2>&1; } && \
-  grep -q '^FAIL rail_feeds  1 of ' $(FLOW_WORK)/rail_feeds_case.log && \
-  rm -f $(FLOW_WORK)/rail_feeds_case.def && \
+    > $(FINAL_WORK)/rail_feeds_case.def && \
+  { ! python3 scripts/rail_feeds.py --def $(FINAL_WORK)/rail_feeds_case.def > $(FINAL_WORK)/rail_feeds_case.log 2>&1; } && \
+  grep -q '^FAIL rail_feeds  1 of ' $(FINAL_WORK)/rail_feeds_case.log && \
+  rm -f $(FINAL_WORK)/rail_feeds_case.def && \
   echo "rail feeds: the DEF with one stack removed failed, as expected"
 
 check-grid: $(FLOW_RESULTS)/3_place.def
 	@$(call RAIL_FEEDS,$(FLOW_RESULTS)/3_place.def)
 
-check-grid-final: $(FLOW_RESULTS)/6_final.def
-	@$(call RAIL_FEEDS,$(FLOW_RESULTS)/6_final.def)
+check-grid-final: $(FINAL_RESULTS)/6_final.def
+	@$(call RAIL_FEEDS,$(FINAL_RESULTS)/6_final.def)
 
 # Each of the project's own layout checks must fail on its bad input.
 check-cases: $(VIEWS_DONE)
@@ -245,20 +251,20 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_LIBS     = $$(ls $(VIEWS_DIR)/asap7sc7p5t_*_$${corner}_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib
 
-handoff: $(FLOW_RESULTS)/6_final.def $(VIEWS_DONE)
+handoff: $(FINAL_RESULTS)/6_final.def $(VIEWS_DONE)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/citrine_ibc.gds
-	cp $(FLOW_RESULTS)/6_final.def $(HANDOFF)/citrine_ibc.def
-	cp $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/citrine_ibc.odb
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/citrine_ibc.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/citrine_ibc.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/citrine_ibc.gds
+	cp $(FINAL_RESULTS)/6_final.def $(HANDOFF)/citrine_ibc.def
+	cp $(FINAL_RESULTS)/6_final.odb $(HANDOFF)/citrine_ibc.odb
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/citrine_ibc.v
+	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/citrine_ibc.spef
 	cp flow/views/restricted_views.tcl $(HANDOFF)/restricted_views.tcl
 	tclsh scripts/view_rules.tcl $(VIEWS_DIR) $(HANDOFF)/restricted_views.txt
-	tclsh scripts/audit_netlist.tcl $(FLOW_RESULTS)/6_final.v -views $(VIEWS_DIR) -top citrine_ibc \
+	tclsh scripts/audit_netlist.tcl $(FINAL_RESULTS)/6_final.v -views $(VIEWS_DIR) -top citrine_ibc \
 	  -report $(HANDOFF)/citrine_ibc_audit.txt > $(HANDOFF_WORK)/audit.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/audit.log; exit 1; }
-	CHAINS_DB=$(FLOW_RESULTS)/6_final.odb CHAINS_COUNT=8 CHAINS_RECORD=$(FLOW_RESULTS)/scan_chains.txt \
+	CHAINS_DB=$(FINAL_RESULTS)/6_final.odb CHAINS_COUNT=8 CHAINS_RECORD=$(FINAL_RESULTS)/scan_chains.txt \
 	CHAINS_OUT=$(HANDOFF)/citrine_ibc_scan_chains.txt \
 	$(ROUTER_SCRIPT) scripts/scan_chains.tcl > $(HANDOFF_WORK)/scan_chains.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/scan_chains.log; exit 1; }
@@ -266,7 +272,7 @@ handoff: $(FLOW_RESULTS)/6_final.def $(VIEWS_DONE)
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    HANDOFF_THREADS=$(THREADS) HANDOFF_CORNER=$$corner HANDOFF_LIBS="$(HANDOFF_LIBS)" \
-	    HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    HANDOFF_DB=$(FINAL_RESULTS)/6_final.odb HANDOFF_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	    HANDOFF_SDC=constraints/$$mode.sdc HANDOFF_SDC_OUT=$(HANDOFF)/citrine_ibc_$${mode}_$$corner.sdc \
 	    $(ROUTER_SCRIPT) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 \
 	      || { tail -20 $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; exit 1; }; \
@@ -278,8 +284,8 @@ handoff: $(FLOW_RESULTS)/6_final.def $(VIEWS_DONE)
 	  if [ $$corner = SS ]; then lef=$(HANDOFF)/citrine_ibc.lef; fi; \
 	  grep -v '^set_driving_cell' $(HANDOFF)/citrine_ibc_func_$$corner.sdc > $(HANDOFF_WORK)/views_$$corner.sdc; \
 	  HANDOFF_THREADS=$(THREADS) HANDOFF_CORNER=$$corner HANDOFF_LEF_OUT=$$lef HANDOFF_LIBS="$(HANDOFF_LIBS)" \
-	  HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF_WORK)/views_$$corner.sdc \
-	  HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_LIB_OUT=$(HANDOFF)/citrine_ibc_$$corner.lib \
+	  HANDOFF_DB=$(FINAL_RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF_WORK)/views_$$corner.sdc \
+	  HANDOFF_SPEF=$(FINAL_RESULTS)/6_final.spef HANDOFF_LIB_OUT=$(HANDOFF)/citrine_ibc_$$corner.lib \
 	  $(ROUTER_SCRIPT) scripts/handoff.tcl > $(HANDOFF_WORK)/handoff_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/handoff_$$corner.log; exit 1; }; \
 	  test -s $(HANDOFF)/citrine_ibc_$$corner.lib || { echo "handoff: no $$corner view"; exit 1; }; \
@@ -393,43 +399,43 @@ SIGNOFF_ARGS ?=
 signoff-full: $(FLOW_RESULTS)/6_final.def $(VIEWS_DONE) $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-audit-final: $(FLOW_RESULTS)/6_final.def
-	tclsh scripts/audit_netlist.tcl $(FLOW_RESULTS)/6_final.v -views $(VIEWS_DIR) -top citrine_ibc
+audit-final: $(FINAL_RESULTS)/6_final.def
+	tclsh scripts/audit_netlist.tcl $(FINAL_RESULTS)/6_final.v -views $(VIEWS_DIR) -top citrine_ibc
 
-check-floorplan-final: $(FLOW_RESULTS)/6_final.def
-	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --config flow/config.mk $(FINAL_BAND)
+check-floorplan-final: $(FINAL_RESULTS)/6_final.def
+	python3 scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def --config flow/config.mk $(FINAL_BAND)
 
-clock-report: $(FLOW_RESULTS)/6_final.def
+clock-report: $(FINAL_RESULTS)/6_final.def
 	CLOCK_CORNERS="slow fast" \
 	CLOCK_LIBS_SLOW="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_SS_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
 	CLOCK_LIBS_FAST="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_FF_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
-	CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
-	CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef CLOCK_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
-	CLOCK_REPORT=$(FLOW_WORK)/clock_report.txt \
-	$(ROUTER_SCRIPT) scripts/clock_report.tcl > $(FLOW_WORK)/clock_report.log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/clock_report.log; exit 1; }
-	@tail -20 $(FLOW_WORK)/clock_report.txt
+	CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(FINAL_RESULTS)/6_final.sdc \
+	CLOCK_SPEF_SLOW=$(FINAL_RESULTS)/6_final.spef CLOCK_SPEF_FAST=$(FINAL_RESULTS)/6_final.spef \
+	CLOCK_REPORT=$(FINAL_WORK)/clock_report.txt \
+	$(ROUTER_SCRIPT) scripts/clock_report.tcl > $(FINAL_WORK)/clock_report.log 2>&1 \
+	  || { tail -20 $(FINAL_WORK)/clock_report.log; exit 1; }
+	@tail -20 $(FINAL_WORK)/clock_report.txt
 	@if CLOCK_SLEW_LIMIT=30 CLOCK_CORNERS="slow" \
 	    CLOCK_LIBS_SLOW="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_SS_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
-	    CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
-	    CLOCK_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef CLOCK_REPORT=$(FLOW_WORK)/clock_report_case.txt \
-	    $(ROUTER_SCRIPT) scripts/clock_report.tcl > $(FLOW_WORK)/clock_report_case.log 2>&1 \
-	   || ! grep -q 'CLOCK REPORT FAIL: clock .* sink nets without a tree' $(FLOW_WORK)/clock_report_case.log; then \
+	    CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(FINAL_RESULTS)/6_final.sdc \
+	    CLOCK_SPEF_SLOW=$(FINAL_RESULTS)/6_final.spef CLOCK_REPORT=$(FINAL_WORK)/clock_report_case.txt \
+	    $(ROUTER_SCRIPT) scripts/clock_report.tcl > $(FINAL_WORK)/clock_report_case.log 2>&1 \
+	   || ! grep -q 'CLOCK REPORT FAIL: clock .* sink nets without a tree' $(FINAL_WORK)/clock_report_case.log; then \
 	  echo "clock-report: with a slew aim of 30 ps, the gate-driven groups were not found without a tree"; exit 1; \
 	fi
 	@echo "clock-report: with a slew aim of 30 ps the gate-driven groups fail, as expected"
 
 # Every cell of hold repair by the endpoint that it protects, with the clock
 # leaves at both ends, and the scan links by leaf
-hold-classes: $(FLOW_RESULTS)/6_final.def
+hold-classes: $(FINAL_RESULTS)/6_final.def
 	HOLD_LIBS_SLOW="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_SS_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
 	HOLD_LIBS_FAST="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_FF_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
-	HOLD_DB=$(FLOW_RESULTS)/6_final.odb HOLD_SDC=constraints/func.sdc HOLD_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	HOLD_CHAINS=$(FLOW_RESULTS)/scan_chains.txt \
-	HOLD_TABLE=$(FLOW_WORK)/hold_classes.tsv HOLD_SUMMARY=$(FLOW_WORK)/hold_classes.txt \
-	$(ROUTER_SCRIPT) scripts/hold_classes.tcl > $(FLOW_WORK)/hold_classes.log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/hold_classes.log; exit 1; }
-	@cat $(FLOW_WORK)/hold_classes.txt
+	HOLD_DB=$(FINAL_RESULTS)/6_final.odb HOLD_SDC=constraints/func.sdc HOLD_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	HOLD_CHAINS=$(FINAL_RESULTS)/scan_chains.txt \
+	HOLD_TABLE=$(FINAL_WORK)/hold_classes.tsv HOLD_SUMMARY=$(FINAL_WORK)/hold_classes.txt \
+	$(ROUTER_SCRIPT) scripts/hold_classes.tcl > $(FINAL_WORK)/hold_classes.log 2>&1 \
+	  || { tail -20 $(FINAL_WORK)/hold_classes.log; exit 1; }
+	@cat $(FINAL_WORK)/hold_classes.txt
 
 # Worst setup path of each class at one corner (a report for the run
 # records), with the enable slack of every clock gate: PATHS_STAGE 3_place
@@ -437,26 +443,34 @@ hold-classes: $(FLOW_RESULTS)/6_final.def
 # check fails the target.
 PATHS_CORNER ?= SS
 PATHS_STAGE  ?= 6_final
-path-classes: $(FLOW_RESULTS)/$(PATHS_STAGE).def
+path-classes: $(FINAL_RESULTS)/$(PATHS_STAGE).def
 	PATHS_LIBS="$$(ls $(VIEWS_DIR)/asap7sc7p5t_*_$(PATHS_CORNER)_* | tr '\n' ' ') $(VIEWS_DIR)/fakeram_256x64.lib" \
-	PATHS_DB=$(FLOW_RESULTS)/$(PATHS_STAGE).odb \
-	PATHS_SPEF=$(if $(filter 6_final,$(PATHS_STAGE)),$(FLOW_RESULTS)/6_final.spef) \
-	PATHS_OUT=$(FLOW_WORK)/path_classes_$(PATHS_STAGE)_$(PATHS_CORNER).txt PATHS_CORNER=$(PATHS_CORNER) \
-	$(ROUTER_SCRIPT) scripts/path_classes.tcl > $(FLOW_WORK)/path_classes.log 2>&1 \
-	  || { tail -20 $(FLOW_WORK)/path_classes.log; exit 1; }
-	@cat $(FLOW_WORK)/path_classes_$(PATHS_STAGE)_$(PATHS_CORNER).txt
+	PATHS_DB=$(FINAL_RESULTS)/$(PATHS_STAGE).odb \
+	PATHS_SPEF=$(if $(filter 6_final,$(PATHS_STAGE)),$(FINAL_RESULTS)/6_final.spef) \
+	PATHS_OUT=$(FINAL_WORK)/path_classes_$(PATHS_STAGE)_$(PATHS_CORNER).txt PATHS_CORNER=$(PATHS_CORNER) \
+	$(ROUTER_SCRIPT) scripts/path_classes.tcl > $(FINAL_WORK)/path_classes.log 2>&1 \
+	  || { tail -20 $(FINAL_WORK)/path_classes.log; exit 1; }
+	@cat $(FINAL_WORK)/path_classes_$(PATHS_STAGE)_$(PATHS_CORNER).txt
 
-reset-xcheck-final: $(FLOW_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v XCHECK_DIR=$(BUILD)/verify/xcheck_final
+reset-xcheck-final: $(FINAL_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FINAL_RESULTS)/6_final.v XCHECK_DIR=$(FINAL_VERIFY)/xcheck_final
 
 # The clock tree step orders the chains again, so the shift is simulated on
 # the routed netlist, with the chain file of that step.
-scan-shift-final: $(FLOW_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DIR=$(BUILD)/verify/scan_final
+scan-shift-final: $(FINAL_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_DIR=$(FINAL_VERIFY)/scan_final
+
+# Release 1.5 adds the ECO level (mk/eco.mk): the ECO'd database with its
+# own sign-off configuration and the same checks. SIGNOFF_LEVELS picks the
+# levels; both run by default, the routed database of release 1.4 first.
+SIGNOFF_LEVELS ?= release_1_4 eco
+SIGNOFF_RUN_STEPS  = $(if $(filter release_1_4,$(SIGNOFF_LEVELS)),$(SIGNOFF_STEPS)) \
+                      $(if $(filter eco,$(SIGNOFF_LEVELS)),$(ECO_STEPS))
 
 signoff:
+	@test -n "$(strip $(SIGNOFF_RUN_STEPS))" || { echo "signoff: SIGNOFF_LEVELS names no level"; exit 1; }
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_RUN_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); echo "--- $$step passed"; \
@@ -464,13 +478,14 @@ signoff:
 	    failed=$$((failed + 1)); echo "--- $$step FAILED"; \
 	  fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff: $$passed passed, $$failed failed ($(SIGNOFF_LEVELS))"; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := place gating-check equiv-rtl signoff-function check-constraints check-floorplan check-pins check-grid audit-place equiv-place check-cases verify-cases signoff-early
+CI_STEPS := place gating-check equiv-rtl signoff-function check-constraints check-floorplan check-pins check-grid audit-place equiv-place check-cases verify-cases signoff-early \
+            eco-bench-unpatched eco-units eco-units-unpatched eco-signoff-function
 
 # The fast grade through placement: synthesis, the placed-design checks, the
 # equivalence proof and the early sign-off run (about 3 minutes). Its
@@ -500,10 +515,13 @@ ci:
 	test $$failed -eq 0
 
 include mk/gating.mk
+include mk/eco.mk
+include mk/eco_units.mk
 
 help:
 	@echo "targets: views synth audit-synth place layout picture handoff handoff-check check-floorplan audit-place"
 	@echo "         bench-all model signoff-function signoff-early signoff ci gating-report gating-check"
+	@echo "         eco-src eco-synth eco-layout eco-bench eco-units equiv-eco eco-handoff (release 1.5)"
 
 FORCE:
 
