@@ -625,3 +625,140 @@ findings and what was done with each.
      - Section 11.4 describes equiv-rtl with its claim, assumptions and bad
        case; the counts of proof C follow the recorded runs.
      - equiv-rtl and equiv-final of the recorded runs
+
+Release 1.5 records two rows on the signed-off release 1.4. R7-1 is the
+change of function that the release carries as an ECO, and R7-2 the cause
+of the hold repair growth that the record of release 1.4 left without one.
+The following table gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - Command bit 64 is to select predictor 1 as the rate reference, and
+       bits 95:65 stay reserved, on the closed layouts of release 1.4 of
+       both grades.
+     - change
+     - Functional ECO (spec section 14): eco/rtl.patch and eco/tb.patch on
+       a copy, flow/eco_rate_ref.tcl on each grade's routed database, the
+       ECO's own sign-off configurations with [frozen] and goals.
+     - equiv-eco (A to D and the one-more-cell case), the patched bench
+       on the RTL, the synthesized and the ECO'd netlists, the ECO level of
+       make signoff
+   * - R7-2
+     - Hold repair cells rose from 756 to 1,382 at 1.0 GHz (r17 to r23) and
+       from 858 to 1,394 in the fast grade (r18 to r24) once the clock gates
+       went in. The growth is in the functional, scan_link and sram_input
+       classes (+584 and +435 cells). Almost all of it lies on paths between
+       different clock branches: adjacent stages now sit behind separate
+       gates that join the tree at level 2 or 3, so the common path credit
+       at FF falls from 15 to 20 ps to 4.7 to 7.5 ps. The removed hold
+       muxes also shortened the data paths, by up to 16 ps at registers and
+       about 22 ps at the banks.
+     - minor
+     - Not changed in release 1.5, whose layouts are those of release 1.4.
+       A later release can hang the gates of stages that feed each other,
+       and the bank-side gates, from one low tree buffer, which recovers an
+       estimated 380 cells (31 um2) at 1.0 GHz and 285 (25 um2) in the fast
+       grade. The data-side cells (303 and 252) stay. The split between the
+       two causes is an estimate, and no tree was rebuilt.
+     - ``runs/hold_repair_1_4.rst`` (scripts/hold_branches.tcl and make
+       hold-classes on r17, r18, r23 and r24)
+
+The ECO plan of release 1.5 (spec section 14) was reviewed against the
+requirements and the function of release 1.5 before the recorded runs, with
+the patch, the script and the trial ECOs t22 and t23 of both grades at hand.
+Six cases were worked through it: a malformed command with bit 64 and
+another reserved bit, bit 64 with predictor counts of 0, 1 and 2 and the
+predictor enable off, a command held while the core is reset, the new flop
+in scan shift, hold on the new paths at FF, and the fast grade at 833 ps.
+The following table gives the findings and what was done with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-62
+     - The first script put each select in front of the inverter after
+       predictor 0's QN, which also drives cur_p0 and, for 14 of 18 bits,
+       the plan's predictor 0 position. With bit 64 set and a count of 1 or
+       2 the predictor 0 candidate would have taken predictor 1's vector.
+     - serious
+     - The select (AOI22 for the odd inversion count of both grades)
+       drives srch_desc[i]/D alone, and the script stops if the old D net
+       would float.
+     - equiv-eco proofs A and C, the patched bench on the ECO'd netlist
+       (sign-off gate-level runs)
+   * - DR-63
+     - eco/tb.patch was missing, so the model rated from predictor 0 and no
+       test covered the cases, and the copy rule skipped a missing patch.
+     - serious
+     - The test patch holds the model, the top bench and the search unit
+       bench; the copy rule stops on a missing patch.
+     - make eco-bench, eco-bench-unpatched, eco-units,
+       eco-units-unpatched, sign-off bench, coverage and mutants
+   * - DR-64
+     - The script logged timing and never stopped on it, timed only the new
+       endpoints, took its hold margin from its own variable and did not
+       count resized cells.
+     - moderate
+     - The script stops on any setup or hold miss over the whole design in
+       its own extraction, takes HOLD_SLACK_MARGIN, and reports
+       cells_resized. Its hold round lists u_ring.u_regs.working[20]/SI at
+       7.2 ps (RSZ-0064), a start endpoint held dont_touch and unchanged.
+     - the ECO log and summary, sign-off slack and hold classes of the ECO
+       level
+   * - DR-65
+     - None of the proofs had run on a trial, and the trial of proof D had
+       no verdict.
+     - moderate
+     - equiv-eco runs A to D on each grade. D runs register by register on
+       a copy with held_rate_ref settled at 0. The form from both resets
+       with registers free had no answer in four job forms and stays open
+       (spec section 14.7).
+     - equiv-eco of the recorded runs; equiv-eco-from-reset (open)
+   * - DR-66
+     - Interface section 4.1 read as if the release 1.4 command set status
+       bit 2 twice.
+     - minor
+     - The malformed rule comes first, then one sentence on release 1.4.
+     - none needed
+   * - DR-67
+     - Spec section 14 gave the new flop as LVT (the fast grade's sibling is
+       RVT), counted the router's and sign-off's rerouted nets as one, and
+       mixed two scan links in one row.
+     - minor
+     - The flop takes the sibling's cell, the nets are counted again (79 of
+       the change) and the timing table gives each grade's own rows.
+     - ECO summary and [frozen] figures of the recorded runs
+   * - DR-68
+     - The claim that the router's extraction reads within about 4 ps of
+       sign-off's rested on one trial of release 1.1 (t11, run record r13).
+     - minor
+     - The spec cites that trial as it is, and the ECO level's sign-off
+       timing judges the ECO'd databases.
+     - sign-off slack of the ECO level
+   * - DR-69
+     - Spec section 14.1 did not describe held_rate_ref through a reset,
+       and the gating counts of release 1.4 grow by one flop.
+     - note
+     - 14.1 describes the reset behaviour, and the release notes give the
+       gated flop count of release 1.5.
+     - reset-xcheck-eco, gating-report-eco
+   * - DR-70
+     - The ECO's stitch record lost the escapes of the names in the record
+       of release 1.4.
+     - note
+     - Lines are split by pattern and the names written as read.
+     - scan-shift-eco, eco-handoff

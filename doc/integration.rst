@@ -22,9 +22,10 @@ layout of the last full sign-off run, and ends with ``make handoff-check``
    * - source of every file below
      - the layout of the last full sign-off run
    * - sign-off runs of that layout
-     - release 1.4: r23, whose release run was not run; for the fast grade
+     - release 1.4: r23 and the release run r25; for the fast grade
        (section 13), in ``build/fast/handoff``, r24 and the release run r26
-       (``runs/r21_release_1_4.rst``)
+       (``runs/r21_release_1_4.rst``); release 1.5 in ``build/eco/handoff``
+       and ``build/fast/eco/handoff``: r27 and r28 (section 14)
 
 The following table lists the files. Files marked as copied are the routed
 layout's own. The others are written by ``make handoff`` from that layout.
@@ -850,3 +851,51 @@ From release 1.3 the grade builds the grid of section 7.2, with the M8
 straps over rails of their own net, and every rail reaches M9 at every
 strap of its net. The M9 straps, which are the supply pins, are those of
 section 7.2, and the parent must land on every one of them.
+
+14. Release 1.5
+===============
+
+Release 1.5 is the routed database of release 1.4 of each grade with the
+rate reference ECO (specification, section 14). Command bit 64 selects
+predictor 1 as the reference of the rate term, and bits 95:65 stay reserved
+(interface specification, sections 4.1 and 4.4). An encoder that keeps bit
+64 at 0 sees exactly the behaviour of release 1.4, which sets status bit 2
+for a command with bit 64 set.
+
+``make eco-handoff`` writes the hand-off set of the ECO'd database into
+``build/eco/handoff`` (``build/fast/eco/handoff`` for the fast grade) with
+the read-back check and the parent routing test of sections 6 and 7.4,
+after ``make handoff`` has written that of release 1.4. Both passed in the
+clones of r27 and r28: every corner and mode read back within 1 ps, and the
+parent routed 371 of 371 nets with 0 markers. The following table gives
+what differs from release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 against release 1.4
+   * - ports, pins, pin order, outline, supply pins
+     - unchanged (sign-off [frozen]: ports, pins, pin_order and outline, 0
+       changes)
+   * - abstract (LEF)
+     - equal to release 1.4 in size, every pin with its shapes and every
+       obstruction layer (``scripts/compare_abstract.py``, in make
+       eco-handoff, runs r27 and r28)
+   * - timing views and mode constraints
+     - written again from the ECO'd database, and the parent must take
+       them: the clock arrival that the port delays count from moves by
+       +0.05 ps at SS and +0.14 ps at FF (1.0 GHz) and by -0.66 and -0.18 ps
+       (fast grade), and 52 and 18 input pin capacitances change by at most
+       0.35 and 0.17 fF, where the router redrew nets near the change
+   * - scan chains
+     - held_rate_ref follows held_malformed: 1.0 GHz chain 0 grows from
+       1,138 to 1,139 flops and inversions, so scan_out[0] now shows a bit
+       inverted; fast grade chain 5 grows from 1,139 to 1,140 flops and from
+       1,145 to 1,146 inversions, so scan_out[5] now shows a bit as shifted
+       in. Test patterns for those chains change; the chain file of each
+       hand-off set names the new flop
+   * - cells and nets
+     - 26 cells added in the 1.0 GHz grade and 25 in the fast grade (the
+       flop, 18 AOI22, an inverter, a buffer, a tie cell and four or three
+       hold cells); none removed, resized or moved

@@ -319,7 +319,10 @@ The following table gives the fields of cmd_data.
    * - 63:60
      - height H
      - CTU height inside the picture, in 8-sample units, less 1
-   * - 95:64
+   * - 64
+     - rate reference
+     - 0 for predictor 0, 1 for predictor 1 (release 1.5)
+   * - 95:65
      - reserved
      - zero
 
@@ -331,7 +334,9 @@ one of the new CTU.
 A command with a nonzero reserved bit, a predictor count of 3, or an odd block
 position in a 16x16 command is malformed. It sets status bit 2 and runs no
 search: it is answered by one empty result beat with its tag. It takes no
-original sub-block, so the encoder sends none for it.
+original sub-block, so the encoder sends none for it. Bit 64 alone does not
+make a command malformed from release 1.5 on. Releases 1.4 and earlier
+reserve bits 95:64, so a command with bit 64 set is malformed there.
 
 cmd_ready is low while the core is in reset, until a fresh copy of the
 committed ring registers has crossed after the core reset, and while a command
@@ -374,11 +379,15 @@ The cost of a candidate is SATD plus a rate term.
   of the differences reference minus original.
 - SATD of an 8x8 block is the sum of its four 4x4 SATDs, and of a 16x16 block
   the sum of its sixteen.
-- The rate term is (lambda * (L(vx - p0x) + L(vy - p0y))) >> 2, where (p0x,
-  p0y) is predictor 0 of the command, lambda is ring register 0, and L(d) is
-  the length of the signed exp-Golomb code of d: 2 * floor(log2(u + 1)) + 1
-  with u = 2d - 1 for d above 0 and u = -2d otherwise. Predictor 0 is used as
-  the reference even when the predictor count is 0.
+- The rate term is (lambda * (L(vx - rx) + L(vy - ry))) >> 2, where (rx, ry)
+  is the rate reference of the command, lambda is ring register 0, and L(d)
+  is the length of the signed exp-Golomb code of d: 2 * floor(log2(u + 1)) +
+  1 with u = 2d - 1 for d above 0 and u = -2d otherwise.
+- The rate reference is predictor 0 (bits 37:20) when command bit 64 is 0,
+  and predictor 1 (bits 55:38) when it is 1. It applies to every candidate of
+  the search, in both stages of a 16x16 search, whatever the predictor count
+  and the ring's predictor enable, so the reference can be a predictor that
+  is not rated. Releases 1.4 and earlier always use predictor 0.
 - A 16x16 block adds the rate term once. Costs are exact in 20 bits (the
   largest is 524,662), so nothing saturates.
 

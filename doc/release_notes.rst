@@ -2,7 +2,108 @@
 Citrine-IBC release notes
 ==============================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 makes command bit 64 the rate reference: at 1 the rate term of
+every candidate is measured from predictor 1 instead of predictor 0, and
+bits 95:65 stay reserved (interface specification, sections 4.1 and 4.4).
+The change is a functional ECO on the routed databases of release 1.4 of
+both grades, which make still rebuilds byte for byte from the frozen RTL of
+a777531 and its scripts. The RTL and test changes are patches in eco/,
+applied to a copy; ``flow/eco_rate_ref.tcl`` adds 26 cells to the 1.0 GHz
+grade and 25 to the fast grade, and moves, resizes or removes none. Each
+ECO'd database is proven equal to the patched RTL and, with bit 64 at 0, to
+its database of release 1.4. ``make signoff`` builds both levels of a
+grade. Runs r27 and r28 recorded the ECO level of both grades from empty build
+folders beside the locked files, each with ``SIGNOFF PASS`` and every own
+step passing (``runs/r27_release_1_5.rst``). No release run of release 1.5
+was run.
+
+1.1 Changes from release 1.4
+----------------------------
+
+- cmd_data[64] is the rate reference (0 predictor 0, 1 predictor 1); a
+  command with bit 64 alone is no longer malformed. Release 1.4 takes it as
+  malformed, sets status bit 2 and answers with one empty beat.
+- One scan flop (held_rate_ref), 18 AOI22 selects, a select inverter and
+  buffer, a tie cell on the reserved reduction and three or four hold cells,
+  placed in free sites between the held predictor fields and the search
+  descriptor (``doc/spec.rst``, section 14).
+- held_rate_ref joins the chain of held_malformed right after it: chain 0
+  grows to 1,139 flops in the 1.0 GHz grade, so scan_out[0] now shows a bit
+  inverted; in the fast grade chain 5 grows to 1,140 flops and
+  scan_out[5] now shows a bit as shifted in (``doc/integration.rst``, section 14).
+- Ports, pins, pin order, outline, supply pins and the abstract are those of
+  release 1.4. The timing views and mode constraints are written again: the
+  clock arrival moves by under 0.2 ps and 52 input capacitances by at most
+  0.35 fF, where the router redrew nets near the change.
+- Clock gating counts 7,164 of 8,136 flops behind the 99 gates, with no new
+  hold group.
+
+1.2 Figures
+-----------
+
+The following table gives the main figures of the ECO'd databases against
+those of release 1.4. The README, section 1, holds the full table of
+targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, r25 (1.4)
+     - 1.0 GHz, r27 (1.5)
+     - fast, r26 (1.4)
+     - fast, r28 (1.5)
+   * - setup slack at SS, functional mode
+     - +41.3 ps
+     - +41.3 ps
+     - +21.8 ps
+     - +21.9 ps
+   * - hold slack, worst mode and corner (FF)
+     - +5.5 ps
+     - +5.5 ps
+     - +13.2 ps
+     - +13.2 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 0.76%, 0.85%
+     - 0.76%, 0.85%
+     - 1.42%, 1.19%
+     - 1.42% VDD, 1.19% VSS
+   * - power of the workload at TT (estimate)
+     - 62.22 mW
+     - 62.23 mW
+     - 74.15 mW
+     - 74.15 mW (74.15 mW in release 1.4)
+   * - cell area
+     - 5,972.7 um2
+     - 5,976.2 um2
+     - 6,047.7 um2
+     - 6,051.1 um2
+   * - hold repair cells
+     - 1,382
+     - 1,386
+     - 1,394
+     - 1,397
+
+1.3 Known limits
+----------------
+
+- Proof D runs register by register on a copy in which held_rate_ref is
+  settled at 0. The same claim from both resets with registers free, as
+  proof A runs, ended without an answer (``doc/spec.rst``, section 14.7).
+- The recorded runs of release 1.5 ran the ECO level alone
+  (``SIGNOFF_LEVELS=eco``); the level of release 1.4 of the same byte-equal
+  databases was signed off by the release runs r25 and r26. No release run of release 1.5 was run, for lack of time.
+- The testbench sees the rate reference of a 16x16 search through its final
+  costs alone, not stage 1 apart.
+- The unit bench's reset test fails on both RTL versions (a listed miss in
+  ``mk/eco_units.mk``).
+- Everything listed for release 1.4 below still holds for the ECO'd
+  databases.
+
+2. Release 1.4
 ==============
 
 Release 1.4 puts every register group of 8 bits or more that held its value
@@ -18,10 +119,15 @@ builds the 1.0 GHz grade and ``make signoff GRADE=fast THREADS=8`` the fast
 grade. Runs r23 and r24 recorded both grades from empty build folders
 beside the locked files, each with ``SIGNOFF PASS`` and every own step
 passing, and the release run r26 applied the release bars to the fast
-grade. The 1.0 GHz grade's release run was not run for lack of time
-(``runs/r21_release_1_4.rst``).
+grade. The 1.0 GHz grade's release run r25 followed with release 1.5's work:
+``SIGNOFF PASS`` with lock, faults (11 of 11) and the record of r23
+compared (18 of 18), on a layout byte-equal to r23's. Of its 13 own steps,
+equiv-final failed once: the lane adder case parted at the lane 0 partial
+sums as required, but the checker ran out of time before naming the changed
+cell on a loaded machine, and the same step passed alone in the same clone
+(``runs/r27_release_1_5.rst``, section 2).
 
-1.1 Changes from release 1.3
+2.1 Changes from release 1.3
 ----------------------------
 
 - 65 clock gates on the hold groups of spec section 13.4, 99 in all; the
@@ -42,7 +148,7 @@ grade. The 1.0 GHz grade's release run was not run for lack of time
 - The RTL proof of the placed and routed netlists runs from both resets
   held together.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The following table gives the main figures of both grades against release
@@ -102,7 +208,7 @@ The following table gives the main figures of both grades against release
      - 52.6% of 11,909 um2
      - 52.8% of 11,587 um2
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
 The limits of release 1.3 (section 2.3) apply, but for clock gating. In
@@ -113,7 +219,7 @@ fast grade), among them the listed groups of ``doc/hold_groups.tsv``. The
 fast grade's drop of 1.42% on VDD leaves 0.08% to the goal of 1.5%. A parent
 that placed releases 1.1 to 1.3 must follow the new outline and pins.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 signs off both grades again, on one supply grid that uses M8 and
@@ -130,7 +236,7 @@ models, and its release run r19 started from an empty build folder as well.
 The fast grade's release run was not run. Its recorded run r18 compared the
 locked files and passed every check.
 
-2.1 Changes from releases 1.1 and 1.2
+3.1 Changes from releases 1.1 and 1.2
 -------------------------------------
 
 - Grid: M8 straps 0.36 um wide, each laid over a rail of its own net on
@@ -151,7 +257,7 @@ locked files and passed every check.
   so that the parent keeps at least half of the 3%.
 - The fast grade's limits file is in the locked set.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The following table gives the main figures of both grades against their
@@ -196,7 +302,7 @@ previous releases. The README, section 1, holds the full table of targets.
      - 52.6%
      - 52.6%
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 The limits of release 1.2 (section 3.3) apply, but for the grid and the
@@ -207,7 +313,7 @@ fed, and their effect under an uneven feed was not measured. A third of the
 flops hold their value through a mux rather than a clock gate, and 42 groups
 would save about 1.6 mW if gated (``doc/spec.rst``, section 13).
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is the fast grade of Citrine-IBC: the RTL of release 1.1
@@ -221,7 +327,7 @@ GRADE=fast``), and the README names its commit. Release 1.1 stays as it
 was, and every target without ``GRADE`` still builds it. The hand-off set is
 that of release 1.1, written into ``build/fast/handoff``.
 
-3.1 Changes from release 1.1
+4.1 Changes from release 1.1
 ----------------------------
 
 - clk runs at 833 ps in the functional mode. The port budgets keep their
@@ -241,7 +347,7 @@ that of release 1.1, written into ``build/fast/handoff``.
 - The grade has its own sign-off configuration and limits file, and a
   design description with clk and the workload run at 833 ps.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The following table gives the main figures of run r14 against those of
@@ -281,7 +387,7 @@ release 1.1. The README, section 1, holds the full table of targets.
      - 978
      - 978
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 The limits of release 1.1 (section 4.3) apply, but for the drop. In
@@ -291,11 +397,11 @@ parent's grid, which has no M8 lateral paths in the grade, and neither
 release carries spare cells for a metal-only fix (Citrine-IBC integration
 notes, sections 7.3, 12 and 13).
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is the same RTL (commit 9cf9b59) on a smaller L, 203.04 x
-126.9 um, derived so that the routed cells and taps fill 51.5% to 52.5% of
+127.9 um, derived so that the routed cells and taps fill 51.5% to 52.5% of
 the free rows, with the notch pins on the notch edges and an abstract that a
 parent router can reach. Its layout is the one that run r11 signed off, and
 the release run r12 applied the release bars to it with the locked limits and
@@ -304,7 +410,7 @@ release is tagged ``v1.1``, and the README names its commit. The contents and
 the hand-off set are those of release 1.0 (sections 3.1 and 3.2), with the
 additions below.
 
-4.1 Changes from release 1.0
+5.1 Changes from release 1.0
 ----------------------------
 
 - The outline shrinks from 205.632 x 128.52 um to 203.04 x 126.9 um, and its
@@ -323,7 +429,7 @@ additions below.
   abstract of release 1.0 fails that test.
 - The locked set now holds the testbench beside the limits.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The following table gives the main figures of run r11 against those of
@@ -363,7 +469,7 @@ release 1.0. The README, section 1, holds the full table of targets.
      - 978
      - 978
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The limits of release 1.0 (section 5.5) still apply, except that the
@@ -373,7 +479,7 @@ no longer stand back from their edges. In addition, the drop on VDD rose to
 notes, section 7.3), and the parent routing test approaches each pin only
 straight along its track.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is the first hand-off of Citrine-IBC, the intra block copy search
@@ -385,7 +491,7 @@ layout and gave ``SIGNOFF PASS`` with 30 checks passed, the locked limits,
 the known faults and the record among them (``runs/r09_release.rst``). The
 release is tagged ``v1.0``, and the README names its commit.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The following table gives what the release holds.
@@ -414,7 +520,7 @@ The following table gives what the release holds.
    * - run table and run records
      - ``runs/``
 
-5.2 Hand-off set
+6.2 Hand-off set
 ----------------
 
 ``make handoff`` writes the hand-off set from the routed layout into
@@ -446,7 +552,7 @@ full.
    * - ``citrine_ibc_readback.txt``
      - worst slacks of the hand-off set timed alone, against the source
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The following table gives the main figures of run r08, which the release run
@@ -472,7 +578,7 @@ repeated. The README, section 1, holds the full table of targets.
    * - 8x8 candidates per 1,000 cycles (LANES = 4)
      - 978
 
-5.4 Changes since the first sign-off
+6.4 Changes since the first sign-off
 ------------------------------------
 
 The first full sign-off was run r07. Release 1.0 differs from it as follows.
@@ -490,7 +596,7 @@ The first full sign-off was run r07. Release 1.0 differs from it as follows.
   protocol models (``runs/faults.rst``).
 - The locked limits carry the outline as a goal (26,428 um2 at most).
 
-5.5 Known limits
+6.5 Known limits
 ----------------
 
 The following items stay open or qualify the figures. The README, section 3,

@@ -73,6 +73,8 @@ survivors have all been dropped still sends one marker token, which releases
 the original buffer.
 
 The cost is SATD plus a rate term, as the interface specification defines. The
+rate term is measured from predictor 0, or from predictor 1 where command bit
+64 asks for it from release 1.5 on (section 14). The
 ranker inserts LANES/4 candidates a cycle, rounded up, through a one-entry
 holding register, so it never stalls the lanes. It is double-buffered and a
 search starts only when one buffer is free. Nothing after stage V stalls.
@@ -1598,3 +1600,237 @@ not list.
    :delim: tab
    :header-rows: 1
    :widths: 50 10 40
+
+14. Rate reference ECO
+======================
+
+Release 1.5 changes the function by a functional ECO on the routed databases
+of release 1.4. Command bit 64, reserved until release 1.4, selects
+predictor 1 instead of predictor 0 as the reference of the rate term
+(interface specification, sections 4.1 and 4.4). The design of release 1.4,
+the RTL of a777531 with its layout scripts, stays frozen, so that make
+rebuilds both routed databases unchanged. The change is carried in three
+parts:
+
+- ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-src`` applies to a
+  copy of rtl/, tb/ and model/ in build/eco_src. The project's rtl/ and tb/
+  are never edited, and tb/ stays equal to the locked testbench.
+- ``flow/eco_rate_ref.tcl``, which ``make eco-layout`` runs on each grade's
+  routed database of release 1.4 in a flow variant of its own (eco), before
+  the flow's final report and GDS merge write the ECO's DEF, netlist, SPEF
+  and GDS.
+- ``signoff/citrine_ibc_eco.toml`` and ``signoff/citrine_ibc_fast_eco.toml``,
+  with the locked limits of the grade, the patched copy and its bench, a
+  [frozen] table whose start is the grade's routed database of release 1.4,
+  and the ECO's own targets (section 14.6).
+
+14.1 RTL change
+---------------
+
+The patch adds one register and one select, and nothing else moves.
+
+- search_command samples ``held_rate_ref <= cmd_data[64]`` with the block
+  fields, behind the block field gate (u_block_gate), and the reserved
+  reduction becomes ``|cmd_data[95:65]``.
+- search_sequencer loads the rate reference of the search descriptor
+  (srch_desc.p0x and p0y, 18 bits) from predictor 1 when held_rate_ref is
+  set and from predictor 0 otherwise. The held predictor fields are loaded
+  from every command whatever its predictor count, and the ranker keeps one
+  descriptor per slot for both stages of a 16x16 search, so the reference
+  holds for every candidate of the search.
+- citrine_search wires held_rate_ref from the command register to the
+  sequencer.
+
+held_rate_ref has no reset, like the other held fields. It follows
+cmd_data[64] on every clk edge while no command is held, from the second
+edge of a core reset on (the capture register has no reset and opens
+u_block_gate once held is cleared), and freezes with the other fields on
+the edge that accepts a command. A command accepted on the first edge with
+cmd_ready high after a reset is therefore taken with its bit 64, and a
+command held when rst_n is asserted is dropped with all of its fields.
+
+The descriptor fields keep the names p0x and p0y, so that every register of
+release 1.4 keeps its name in the patched synthesis and the proofs can pair
+them.
+
+14.2 Netlist change
+-------------------
+
+The script finds every object by query in the routed database and stops on
+anything that differs from the plan, so that the same script serves both
+grades. The following table gives the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Object
+     - Cells
+     - Connection
+   * - held_rate_ref (u_search.u_command.held_rate_ref$_DFF_P_)
+     - 1 scan flop, the cell of held_malformed (SDFHx1)
+     - D from the port buffer of cmd_data[64], CLK on the clock leaf of
+       held_malformed below u_block_gate, SE as held_malformed, SI from
+       held_malformed's QN, QN to the select cells and to the next flop's SI
+   * - select and deselect
+     - INVx2 and BUFx2 (RVT)
+     - both from the new flop's QN: select is the held bit, deselect its
+       complement, each to 18 select inputs
+   * - 2:1 select of each reference bit (eco_rate_ref_mux_0 to 17)
+     - 18 AOI22x1 (RVT)
+     - NOT ((select AND predictor 1 QN) OR (deselect AND predictor 0 QN)),
+       straight into srch_desc[i]/D
+   * - reserved reduction
+     - 1 TIELOx1 (RVT)
+     - the pins that cmd_data[64] fed in the reduction are tied low
+   * - hold cells
+     - as the hold round needs (section 14.5)
+     - on the nets of the change only
+
+Bit i of the descriptor (p0y in bits 8:0, p0x in bits 17:9) is loaded in
+release 1.4 from predictor 0's held flop through one inverter, which also
+drives the sequencer's cur_p0 register and, for most bits, the plan's
+predictor 0 position. The select therefore drives srch_desc[i]/D alone, and
+the inverter keeps its other loads. The script walks back from
+srch_desc[i]/D through buffers and inverters, requires the predictor 0 flop
+at the end, and checks that the predictor 0 and predictor 1 flops both take
+their port through buffers alone, so that their QN pins carry the same
+polarity. An odd number of inversions from QN to D, as in both grades, takes
+an AOI22, an even one an AO22. The script stops if the old D net would be
+left without a load. No start cell is removed, resized or moved.
+
+14.3 Placement
+--------------
+
+Each new cell starts at the centre of the cells it connects: the flop between
+its port buffer, held_malformed, the next flop of the chain and the clock leaf
+driver; each AOI22 between the two predictor flops and its srch_desc flop;
+the select cells between the flop and the AOI22s; the tie cell at the
+reduction gate. Detailed placement then legalizes the new cells alone, with
+every start cell locked and the flow's padding of one site, into the free
+sites that removing the fill leaves. The held fields lie at the bottom edge
+below the command register and the descriptor flops about 20 um above them,
+so the selects land between the two and no new wire crosses the core. Fill
+and decap cells are placed again around the new cells and are not counted as
+moved.
+
+14.4 Scan
+---------
+
+held_rate_ref joins the chain of held_malformed directly after it, with SI
+from held_malformed's QN and its QN into the SI of the flop that followed
+held_malformed. In the 1.0 GHz grade that is chain 0 at position 360, ahead
+of held_npred[0]; in the fast grade the order differs, and the script reads
+the place from the stitch record. The chain grows by one flop and one
+inversion. The script writes the ECO's stitch record, which the chain file
+of the hand-off, the hold classes and the shift simulation read. The new
+scan link lies within one clock leaf.
+
+14.5 Timing of the new paths
+----------------------------
+
+The new paths are one-cycle paths of clk between registers of the command
+register and the sequencer, and the input path from cmd_data[64]. The
+following table gives their slack on the script's own extraction in the
+recorded runs r27 (1.0 GHz) and r28 (fast grade), setup and hold each at its
+worst corner. The sign-off timing of the whole ECO'd database is in the
+README, section 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.0 GHz setup / hold (ps)
+     - 833 ps setup / hold (ps)
+   * - cmd_data[64] to held_rate_ref/D, before the hold round
+     - +403.7 / -11.9
+     - +313.7 / -13.8
+   * - cmd_data[64] to held_rate_ref/D, after it
+     - +295.5 / +33.3
+     - +208.1 / +32.7
+   * - held flops through the AOI22 to srch_desc[17:0]/D, worst
+     - +638.6 / +24.6
+     - +381.4 / +38.4
+   * - scan link into held_rate_ref/SI
+     - +843.9 / +27.7
+     - +668.6 / +27.4
+   * - scan link out of held_rate_ref
+     - +858.4 / +22.3
+     - +634.1 / +41.8
+
+The input path needs hold cells, as the other command fields have two or
+three on their D pins. The script times the new endpoints on its own
+extraction after the first route, and where one is below 10 ps of hold (the
+flow's hold margin) runs one hold round in which every start cell and every
+start net but the one into the new flop's D are held (dont_touch), so that
+repair can buffer only the nets of the change. That round added four cells
+in the 1.0 GHz grade and three in the fast grade. The budget at sign-off is then the grade's own, hold and setup
+of at least 0 ps at every corner. The 10 ps margin covers the difference
+between the two extractions, which read about 4 ps apart on the worst hold
+path of trial t11 (run record r13), and the ECO level's sign-off timing
+judges the result.
+
+14.6 Targets of the ECO
+-----------------------
+
+The [frozen] table keeps ports, pins, pin order, outline, placement and the
+clock tree (except the one flop added). The following goals bound the
+figures that the sign-off command counts against the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Figure
+     - Bound
+     - Reason
+   * - cells_added
+     - 34
+     - 22 cells of the change (section 14.2) and at most 12 hold cells, four
+       times what the trials needed
+   * - cells_removed
+     - 0
+     - the change only adds; fill and decap cells are not counted
+   * - cells_resized
+     - 0
+     - repair may not resize a start cell
+   * - cells_moved
+     - 0
+     - start cells are locked while the new cells are legalized
+   * - nets_rerouted
+     - 110
+     - 79 nets of the change (22 new, 57 start nets with a pin changed), one
+       for each hold cell, and about ten more for neighbours whose wires the
+       detailed router redraws
+
+14.7 Build and proofs
+---------------------
+
+``make signoff`` builds both levels of a grade: the routed database of
+release 1.4 with its sign-off and the project's checks, then the ECO with
+its own sign-off configuration and the same checks on the ECO'd database.
+``make equiv-eco`` proves the ECO:
+
+- A: the ECO'd routed netlist equal to the patched RTL, from both resets held
+  together, as proof A of release 1.4 runs (section 11.4);
+- B: the patched synthesis equal to the patched RTL;
+- C: the ECO'd routed netlist equal to the patched synthesis, register by
+  register;
+- D: with cmd_data[64] held at 0, the ECO'd routed netlist equal to the
+  routed netlist of release 1.4 of the same grade, register by register. The
+  proof runs on a copy in which held_rate_ref is replaced by the tie high
+  that its QN holds once the flop has been clocked with bit 64 at 0
+  (scripts/eco_settled_copy.py, which first checks that the flop's D takes
+  cmd_data[64] through buffers alone). The flop is clocked from the second
+  edge of a core reset on (section 14.1), so the claim holds after every
+  reset; that step is argued here and not proven by the checker.
+- the case of D: the copy with the port buffer of cmd_data[65] made an
+  inverter (tests/cases/eco_one_more_cell.py) must part, at held_malformed.
+
+The issue's form of D, from both resets held together with registers free,
+as proof A runs, ended without an answer in four job forms on the trial of
+the 1.0 GHz grade (replace and reset modes, unset registers fixed, chosen
+after reset or coupled, 4 or 8 reset cycles, the search given up to 1,300
+s): the checker found no relation between the registers, because the new
+flop has no reset and no partner. ``make equiv-eco-from-reset`` keeps that
+job, which stays open.

@@ -63,12 +63,13 @@ files with an empty build folder.
      - ``SIGNOFF PASS``, 29 checks with the lock compared, 13 of 13 own steps; the
        record of the fast grade (4eaea42)
    * - r25
-     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` at 7b40f5e, layout
-       built in the fresh folder
-     - not run: the sign-off command takes about an hour a run on this
-       machine, and after r21 failed there was time for three more whole
-       runs before the release had to land; the fast grade's release run
-       went first, since release 1.3 had none
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a fresh clone of
+       the commit tagged v1.4 (14018c3), run with release 1.5's work
+     - ``SIGNOFF PASS``, 30 checks with lock, faults (11 of 11) and record
+       (18 of 18 figures as r23 recorded them); layout byte-equal to r23's;
+       12 of 13 own steps, equiv-final failed on the lane adder case's
+       suspect check and passed when run again alone
+       (``runs/r27_release_1_5.rst``, section 2)
    * - r26
      - ``make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--release`` at
        4eaea42, layout built in the fresh folder

@@ -376,3 +376,48 @@ fill) with its share of the free row area.
      - not recorded
      - 0 (deck passes)
      - 6,048 (52.8 with taps)
+   * - r25
+     - 14018c3
+     - GDS, release sign-off (release 1.4, 1.0 GHz)
+     - +41.3
+     - 0
+     - +5.5 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 5,973 (52.2 with taps)
+   * - t22
+     - 93451d6 to a14af59
+     - ECO on a copy of r23's routed database, sign-off ``--only`` runs
+     - +41.3
+     - 0
+     - +5.5 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 5,976 (52.2 with taps)
+   * - t23
+     - 93451d6 to a14af59
+     - ECO on a copy of r24's routed database (fast grade)
+     - +10.3 (router's extraction)
+     - 0
+     - +13.4 (router's extraction)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r27
+     - a14af59
+     - ECO of release 1.5, sign-off of the ECO level (1.0 GHz, recorded)
+     - +41.3
+     - 0
+     - +5.5 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 5,976 (52.2 with taps)
+   * - r28
+     - dc12e2e
+     - ECO of release 1.5, sign-off of the ECO level (fast grade, recorded)
+     - +21.9 (833 ps)
+     - 0
+     - +13.2 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 6,051
