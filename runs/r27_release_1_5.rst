@@ -345,6 +345,18 @@ capacitance of the nets that the router redrew (at most 0.35 fF), as
 
 - No release run of release 1.5, and no run of both levels of ``make
   signoff`` in one go (section 1).
+- The commits a14af59, dc12e2e, e61125b, 887fce6 and 93451d6 named in this
+  record are not in the project's history: they were made on a machine that
+  was shut down before they reached it. Their files were recovered from that
+  machine's working tree and committed again as c04b8e4, 8cbe1b4 and
+  f3ff719; byte equality with the lost commits cannot be checked, and no run
+  has yet made the figures of r27 and r28 again from the present commits.
+- r29 (``make signoff THREADS=8 SIGNOFF_ARGS=--release``, both levels,
+  1.0 GHz) and the layout build of r30 (fast grade) were started at f3ff719
+  in fresh clones beside the locked files, each with an empty build folder
+  and rumur installed, and stopped after about two minutes, during
+  synthesis, because the session had to end. They judged nothing.
+- CI has not run on c04b8e4 to f3ff719.
 - Proof D in the issue's form, from both resets with registers free, has no
   answer (section 6); the settled copy stands in, and the step from a reset
   to the settled flop is argued in the specification, section 14.1.

@@ -421,3 +421,21 @@ fill) with its share of the free row area.
      - not recorded
      - 0 (deck passes)
      - 6,051
+   * - r29
+     - f3ff719
+     - release run of both levels, 1.0 GHz; stopped during synthesis (session end)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r30
+     - f3ff719
+     - layout build for the fast grade's release run; stopped during synthesis (session end)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
