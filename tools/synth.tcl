@@ -101,13 +101,18 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
     set_false_path -hold -from $to_ring -to [get_clocks ring_clk]
 }
 
+# The stages of the run guide the equivalence checker's search for the
+# register relation and leave the netlist as it is.
+set stages_dir [file join $out_dir stages]
+file delete -force $stages_dir
+
 # Release 1.1 builds at the default effort. A speed grade (GRADE set, its
 # clk period in CLK_PERIOD_PS) builds at high effort, which also builds at
 # the default and keeps the better netlist.
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
-    synthesize -effort high
+    synthesize -effort high -stages $stages_dir
 } else {
-    synthesize
+    synthesize -stages $stages_dir
 }
 
 # ----------------------------------------------------------------------------
