@@ -377,9 +377,10 @@ signoff-lock:
 signoff-function: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage,placement -D stage=3_place -v
 
-# As in equiv-final, the laid-out netlist is proven from both resets.
+# As in equiv-final, the laid-out netlist is proven from both resets, with
+# the stages of synthesis as hints for the search.
 equiv-place: $(FLOW_RESULTS)/3_place.def
-	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_RESET=1
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_RESULTS)/3_place.v EQUIV_RESET=1 EQUIV_HINTS=$(SYNTH_DIR)/stages
 
 signoff-early: $(FLOW_RESULTS)/3_place.def $(VIEWS_DONE) $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def

@@ -121,6 +121,9 @@ EQUIV_FINAL_DIR ?= $(VERIFY_DIR)/equiv_final
 ROUTED_NETLIST  := $(FLOW_RESULTS)/6_final.v
 LANE_PARTIALS   := ^u_rate\.g_lane\[0\]\.u_lane\.partial\[
 
+# The stages of synthesis guide the search of every proof here. The checker
+# believes nothing in them, so the claims stay as they are.
+equiv-final: EQUIV_HINTS = $(SYNTH_DIR)/stages
 equiv-final: $(FLOW_RESULTS)/6_final.def $(SYNTH_NETLIST)
 	$(call EQUIV_RUN_RESET,$(ROUTED_NETLIST),$(EQUIV_FINAL_DIR)/rtl)
 	$(call EQUIV_RUN,$(SYNTH_NETLIST),$(EQUIV_FINAL_DIR)/synthesis_rtl)
