@@ -878,7 +878,13 @@ routed netlist of release 1.4 proof A from every power-up passed once in
 42 s (run r21) and gave no answer after 570 s in another run on the same
 netlist with the machine loaded ("no relation between the registers was
 found"), so from release 1.4 it runs from both resets held together, where
-it passes in about 70 s. No compare point rests on simulation. The
+it passes in about 70 s. From release 1.5 the proofs of the placed and
+routed netlists from both resets also take the stages of synthesis as hints
+for the search. Without them the proof of the placed netlist gave no answer
+in CI on another host after about 1,190 s in both grades, and with them it
+passed in about 20 s (runs t31, t32 and c34). The checker believes nothing
+in the hints, so the claims and their assumptions are unchanged. No compare
+point rests on simulation. The
 assumptions that the pass lines name are the following.
 
 - scan_en is held at 0 in the routed netlist, and scan_out is dropped,

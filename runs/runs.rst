@@ -439,3 +439,24 @@ fill) with its share of the free row area.
      - not run
      - not run
      - not run
+   * - t31
+     - 95a61a3 with the stages of synthesis (2d09519, a69bc35)
+     - placement, fast grade, and the placed-netlist proof from both resets
+       with the stages as hints: pass in 22 s; synthesized netlist equal
+       byte for byte to one written without stages
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - t32
+     - 95a61a3 with the stages of synthesis (2d09519, a69bc35)
+     - placement, 1.0 GHz, and the same proof: pass in 19 s; synthesized
+       netlist and placed DEF equal byte for byte to those of r31
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
