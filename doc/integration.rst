@@ -25,7 +25,8 @@ layout of the last full sign-off run, and ends with ``make handoff-check``
      - release 1.4: r23 and the release run r25; for the fast grade
        (section 13), in ``build/fast/handoff``, r24 and the release run r26
        (``runs/r21_release_1_4.rst``); release 1.5 in ``build/eco/handoff``
-       and ``build/fast/eco/handoff``: r27 and r28 (section 14)
+       and ``build/fast/eco/handoff``: r27 and r28, and the release runs r31
+       and r35 (section 14)
 
 The following table lists the files. Files marked as copied are the routed
 layout's own. The others are written by ``make handoff`` from that layout.

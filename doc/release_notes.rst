@@ -17,8 +17,10 @@ ECO'd database is proven equal to the patched RTL and, with bit 64 at 0, to
 its database of release 1.4. ``make signoff`` builds both levels of a
 grade. Runs r27 and r28 recorded the ECO level of both grades from empty build
 folders beside the locked files, each with ``SIGNOFF PASS`` and every own
-step passing (``runs/r27_release_1_5.rst``). No release run of release 1.5
-was run.
+step passing (``runs/r27_release_1_5.rst``). The release runs r31
+(1.0 GHz) and r35 (fast grade) built both levels in one go from empty build
+folders, each level with ``SIGNOFF PASS`` and its record compared, and
+every own step passing.
 
 1.1 Changes from release 1.4
 ----------------------------
@@ -40,6 +42,10 @@ was run.
   0.35 fF, where the router redrew nets near the change.
 - Clock gating counts 7,164 of 8,136 flops behind the 99 gates, with no new
   hold group.
+- The proofs of the placed and routed netlists from both resets take the
+  stages of synthesis as hints for their search, because in CI on another
+  host the proof of the placed netlist gave no answer without them. The
+  netlists, the layouts and the claims of the proofs are unchanged.
 
 1.2 Figures
 -----------
@@ -94,8 +100,9 @@ targets.
   settled at 0. The same claim from both resets with registers free, as
   proof A runs, ended without an answer (``doc/spec.rst``, section 14.7).
 - The recorded runs of release 1.5 ran the ECO level alone
-  (``SIGNOFF_LEVELS=eco``); the level of release 1.4 of the same byte-equal
-  databases was signed off by the release runs r25 and r26. No release run of release 1.5 was run, for lack of time.
+  (``SIGNOFF_LEVELS=eco``), on commits that are not in the project's
+  history; the release runs r31 and r35 ran both levels at the present
+  commits and compared their figures with those records.
 - The testbench sees the rate reference of a 16x16 search through its final
   costs alone, not stage 1 apart.
 - The unit bench's reset test fails on both RTL versions (a listed miss in

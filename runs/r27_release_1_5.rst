@@ -1,5 +1,5 @@
 ==================================================
-r25 to r28: release 1.5, the rate reference ECO
+r25 to r35: release 1.5, the rate reference ECO
 ==================================================
 
 1. Runs
@@ -49,6 +49,33 @@ locked files with an empty build folder.
      - ``SIGNOFF PASS`` for citrine_ibc_fast_eco, 30 checks with lock,
        [frozen] (7 of 7), goals (8 of 8) and faults (11 of 11); 14 of 14
        own steps
+   * - r29, r30
+     - release run of both levels (1.0 GHz) and the fast grade's layout,
+       at f3ff719
+     - nothing: stopped during synthesis at the end of a session
+   * - CI host, 95a61a3
+     - ``.ci/run`` on the CI host
+     - ``ci: 22 passed, 2 failed`` after 3,567 s: the proof of the placed
+       netlist from both resets gave no answer in both grades (section 9)
+   * - t31, t32
+     - the fast and the 1.0 GHz grade through placement with the stages of
+       synthesis as hints of the placed-netlist proof
+     - pass in 22 s and 19 s; netlists and placed DEF byte-equal to those
+       written without stages (section 9)
+   * - r31
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, both levels, in a
+       fresh clone of 95a61a3, 1.0 GHz grade
+     - ``SIGNOFF PASS`` for citrine_ibc (30 checks, record 18 of 18) and
+       citrine_ibc_eco (31 checks, [frozen] 7 of 7, goals 8 of 8, record
+       18 of 18); 27 of 27 own steps (section 9)
+   * - c34
+     - ``.ci/run`` in a fresh clone of a69bc35 with an empty HOME, beside r31
+     - ``ci: 24 passed, 0 failed`` in 36 minutes
+   * - r35
+     - the same as r31 with ``GRADE=fast``, in a fresh clone of 9af1d41
+     - ``SIGNOFF PASS`` for citrine_ibc_fast (30 checks, record 18 of 18)
+       and citrine_ibc_fast_eco (31 checks, [frozen] 7 of 7, goals 8 of 8,
+       record 18 of 18); 27 of 27 own steps (section 9)
 
 r27 and r28 ran the ECO level alone. A run of both levels takes about two
 and a half hours a grade on this machine, and the level of release 1.4 of
@@ -56,9 +83,8 @@ the same databases, byte-equal to those that r27 and r28 built and started
 from, had just been signed off with the release bars by r25 and r26. The
 recorded runs of release 1.5 therefore started from the routed databases
 of release 1.4 that make rebuilt in their fresh clones, and ran
-``SIGNOFF_LEVELS=eco``. No release run of release 1.5 was
-run: after r25, r27 and r28 there was no time for another whole run before
-the release had to land.
+``SIGNOFF_LEVELS=eco``. The release runs r31 and r35 (section 9) then ran
+both levels in one go from empty build folders at the present commits.
 
 The recorded runs of release 1.5 ended as follows::
 
@@ -335,39 +361,103 @@ of release 1.4::
    parent route: PASS, 371 nets to the block, 371 routed, 0 DRC markers (0 at block pins), ...
    PASS compare_abstract  size, 373 pins and 19 obstruction layers equal
 
+Both were run again in the clones of the release runs r31 and r35, at
+the commits of those runs, with the same results: every mode and corner
+matched, 371 of 371 parent nets routed with 0 markers, chain 0 of 1,139
+flops and chain 5 of 1,140 with held_rate_ref, and the abstract equal to
+release 1.4's.
+
 The timing views and mode constraints differ from release 1.4's by the
 clock arrival that the port delays count from (under 1 ps) and by the input
 capacitance of the nets that the router redrew (at most 0.35 fF), as
 ``doc/integration.rst``, section 14, gives.
 
-9. Not run and open
-===================
+9. Release runs and CI
+======================
 
-- No release run of release 1.5, and no run of both levels of ``make
-  signoff`` in one go (section 1).
-- The commits a14af59, dc12e2e, e61125b, 887fce6 and 93451d6 named in this
-  record are not in the project's history: they were made on a machine that
-  was shut down before they reached it. Their files were recovered from that
-  machine's working tree and committed again as c04b8e4, 8cbe1b4 and
-  f3ff719; byte equality with the lost commits cannot be checked, and no run
-  has yet made the figures of r27 and r28 again from the present commits.
-- r29 (``make signoff THREADS=8 SIGNOFF_ARGS=--release``, both levels,
-  1.0 GHz) and the layout build of r30 (fast grade) were started at f3ff719
-  in fresh clones beside the locked files, each with an empty build folder
-  and rumur installed, and stopped after about two minutes, during
-  synthesis, because the session had to end. They judged nothing.
-- CI has not run on c04b8e4 to f3ff719.
+The release runs ran ``make signoff`` with both levels in fresh clones
+beside the locked files, each from an empty build folder with rumur
+installed: r31 at 95a61a3 for the 1.0 GHz grade, and r35 at 9af1d41 for the
+fast grade, one after the other, so that only one sign-off command ran at a
+time. Between the two commits synthesis writes its inner stages and the
+proofs from both resets take them as hints (2d09519, a69bc35); the netlists
+and layouts are unchanged by this (t31, t32). Each level compared its
+figures with the record in ``runs/signoff.csv``: that of release 1.4 (r23,
+r24) and that of the ECO (r27, r28). The figures of the ECO level repeated
+those of r27 and r28, which ran on commits that are no longer in the
+history, at the present commits. The runs ended as follows::
+
+   r31  SIGNOFF PASS citrine_ibc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   r31  PASS  frozen       7 of 7 items passed, 211 s
+   r31  PASS  goals        8 of 8 items passed, 0 s
+   r31  PASS  faults       11 of 11 items passed, 682 s
+   r31  PASS  record       18 of 18 items passed, 0 s
+   r31  figures: ... cell_area_um2=5976.2 ... power_mw=62.226 period_ns=1 setup_slack_ns=0.041282 hold_slack_ns=0.005539 ...
+   r31  SIGNOFF PASS citrine_ibc_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   r31  signoff: 27 passed, 0 failed (release_1_4 eco)
+   r35  SIGNOFF PASS citrine_ibc_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   r35  PASS  frozen       7 of 7 items passed, 215 s
+   r35  PASS  goals        8 of 8 items passed, 0 s
+   r35  PASS  faults       11 of 11 items passed, 715 s
+   r35  PASS  record       18 of 18 items passed, 0 s
+   r35  figures: ... cell_area_um2=6051.1 ... power_mw=74.152 period_ns=0.833 setup_slack_ns=0.021908 hold_slack_ns=0.013246 ...
+   r35  SIGNOFF PASS citrine_ibc_fast_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   r35  signoff: 27 passed, 0 failed (release_1_4 eco)
+
+r31 took 2 hours 3 minutes and r35 2 hours 2 minutes. The [frozen] figures of r31
+were those of r27 (26 cells added, 0 removed, resized or moved, 84 nets
+rerouted), and so were the slacks at every corner in both modes (functional
+setup +41.3, +174.3 and +225.9 ps at SS, TT and FF; hold +22.7, +13.9 and
++5.5 ps in both modes) and the static drop (0.85% on the worse rail). Those of r35
+were r28's (25 cells added, none removed, resized or moved, 84 nets
+rerouted; functional setup +21.9, +116.6 and +167.1 ps, hold +35.9,
++21.9 and +13.2 ps; drop 1.42% on the worse rail). The proofs of
+``make equiv-final`` and ``make equiv-eco`` passed in both runs; proof A of
+the routed netlist of release 1.4 took 89 s in r31, without hints, and
+19 s in r35, with them. ``make handoff`` and ``make eco-handoff`` ran again
+in the clones after the runs, with the results of section 8.
+
+CI failed on the CI host at 95a61a3 (``ci: 22 passed, 2 failed``, after
+3,567 s). Both failures were the proof of the placed netlist from both
+resets, in the 1.0 GHz and the fast grade::
+
+   time     1192 s
+   verdict  INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1191 s; no-proof no relation between the registers was found
+
+The same proof had passed here in 71 to 80 s. Synthesis now writes its
+inner stages (``synthesize -stages``, which leaves the netlist as it is),
+and the proofs of the placed and routed netlists from both resets take them
+as hints of the search, which the checker uses to find the register
+relation and believes nothing of. In t31 and t32 the proof passed in 22 s
+and 19 s, and the synthesized netlists and the placed DEF were byte-equal
+to those written without the stages. CI then passed here at a69bc35 (c34,
+``ci: 24 passed, 0 failed`` in 36 minutes beside r31), with the placed
+proofs in 38 s and 15 s.
+
+10. Not run and open
+====================
+
+- The recorded runs (``--record``) of release 1.5 are r27 and r28, which
+  ran the ECO level alone on commits that are not in the project's
+  history (a14af59 and dc12e2e, made on a machine that was shut down
+  before they reached it; their files were committed again as c04b8e4,
+  8cbe1b4 and f3ff719, and byte equality cannot be checked). No recorded
+  run of both levels ran at the present commits. The release runs r31 and
+  r35 ran both levels there and compared their figures with those records.
+- r29 and r30 were started at f3ff719 and stopped during synthesis at the
+  end of a session; they judged nothing.
+- r31 ran at 95a61a3, before the proofs took the stages of synthesis as
+  hints; r35 and c34 ran with them.
 - Proof D in the issue's form, from both resets with registers free, has no
   answer (section 6); the settled copy stands in, and the step from a reset
   to the settled flop is argued in the specification, section 14.1.
 - CI runs the ECO configuration's lock, design and bench checks; coverage
-  and mutants of the patched copy ran in r27 and r28 only. ``.ci/run`` in a
-  fresh clone of e61125b with an empty HOME (the code of the release; later
-  commits change documents and a comment of the ECO configurations) gave
-  ``ci: 24 passed, 0 failed`` in 49 minutes beside r28, and at 887fce6
-  (later commits change the make help text and this record only) again
-  ``ci: 24 passed, 0 failed``, in 48 minutes with the machine otherwise
-  idle. The ECO's bench checks take about 20 of those minutes.
+  and mutants of the patched copy run in ``make signoff`` only (r27, r28,
+  r31, r35). The ECO's bench checks take about 20 of CI's 36 minutes here.
+- The checker's search for a register relation depends on the host's load
+  and its time budget. With the stages as hints the proofs from both
+  resets passed in under 40 s in every run since, but the CI host has not
+  yet run them.
 - The machine was shared by the trials, CI and the runs, which slowed the
   sign-off command (r28's equivalence check took 1,913 s against 984 s in
   r27) and made r25's equiv-final fail once (section 2).

@@ -460,3 +460,34 @@ fill) with its share of the free row area.
      - not recorded
      - not recorded
      - not recorded
+   * - r31
+     - 95a61a3
+     - release run of both levels, 1.0 GHz: ``SIGNOFF PASS`` for citrine_ibc
+       and citrine_ibc_eco, records compared, 27 of 27 own steps
+     - +41.3
+     - 0
+     - +5.5 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 5,976 (ECO level)
+   * - c34
+     - a69bc35
+     - CI (``.ci/run``, empty HOME) through placement in both grades:
+       24 passed, 0 failed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r35
+     - 9af1d41
+     - release run of both levels, fast grade: ``SIGNOFF PASS`` for
+       citrine_ibc_fast and citrine_ibc_fast_eco, records compared, 27 of 27
+       own steps
+     - +21.9 (833 ps)
+     - 0
+     - +13.2 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 6,051 (ECO level)
