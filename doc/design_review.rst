@@ -725,9 +725,11 @@ The following table gives the findings and what was done with each.
      - moderate
      - equiv-eco runs A to D on each grade. D runs register by register on
        a copy with held_rate_ref settled at 0. The form from both resets
-       with registers free had no answer in four job forms and stays open
-       (spec section 14.7).
-     - equiv-eco of the recorded runs; equiv-eco-from-reset (open)
+       with registers free had no answer in four job forms, nor did a
+       chain through the RTL of release 1.4 with the stages of its
+       synthesis as hints (t36), and stays open (spec section 14.7).
+     - equiv-eco of the recorded runs and the release runs r31 and r35;
+       equiv-eco-from-reset (open)
    * - DR-66
      - Interface section 4.1 read as if the release 1.4 command set status
        bit 2 twice.

@@ -76,6 +76,10 @@ locked files with an empty build folder.
      - ``SIGNOFF PASS`` for citrine_ibc_fast (30 checks, record 18 of 18)
        and citrine_ibc_fast_eco (31 checks, [frozen] 7 of 7, goals 8 of 8,
        record 18 of 18); 27 of 27 own steps (section 9)
+   * - t36
+     - proof D through the RTL of release 1.4 from both resets, stages of
+       its synthesis as hints, fast grade, in r35's clone
+     - no answer after 955 s (section 6)
 
 r27 and r28 ran the ECO level alone. A run of both levels takes about two
 and a half hours a grade on this machine, and the level of release 1.4 of
@@ -319,6 +323,15 @@ without an answer::
    reset mode, unset registers coupled, golden_x free:   719 s, no relation
    replace, unset registers chosen after reset:          698 s, no relation
    replace, 8 reset cycles, search share 1,300 s (twice): 1,240 s, no relation
+
+A fifth form, run after r35 in its clone (t36, fast grade), went through the
+RTL of release 1.4: the ECO'd routed netlist with cmd_data[64] held at 0
+against that RTL from both resets, with the stages of release 1.4's
+synthesis as hints, which would have joined proof A of release 1.4 into a
+chain from the resets. It also ended without an answer::
+
+   time     955 s
+   verdict  INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 952 s; no-proof no relation between the registers was found
 
 Register by register with the new flop left in, the checker named the 19
 points that rest on held_rate_ref as the only ones without a partner, which

@@ -491,3 +491,14 @@ fill) with its share of the free row area.
      - not recorded
      - 0 (deck passes)
      - 6,051 (ECO level)
+   * - t36
+     - 9af1d41 (clone of r35)
+     - proof of the fast grade's ECO'd netlist with cmd_data[64] at 0 against
+       the RTL of release 1.4 from both resets, stages as hints: no answer
+       after 955 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
