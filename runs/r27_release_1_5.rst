@@ -80,6 +80,9 @@ locked files with an empty build folder.
      - proof D through the RTL of release 1.4 from both resets, stages of
        its synthesis as hints, fast grade, in r35's clone
      - no answer after 955 s (section 6)
+   * - t37
+     - t36 with ``unset_registers: chosen_after_reset``
+     - no answer after 955 s (section 6)
 
 r27 and r28 ran the ECO level alone. A run of both levels takes about two
 and a half hours a grade on this machine, and the level of release 1.4 of
@@ -332,6 +335,10 @@ chain from the resets. It also ended without an answer::
 
    time     955 s
    verdict  INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 952 s; no-proof no relation between the registers was found
+
+The same job with ``unset_registers: chosen_after_reset`` added, as the
+verdict proposed (t37, run by hand on t36's job file), ended the same way
+after 955 s, with 28 points resting on registers without a partner.
 
 Register by register with the new flop left in, the checker named the 19
 points that rest on held_rate_ref as the only ones without a partner, which

@@ -502,3 +502,13 @@ fill) with its share of the free row area.
      - not recorded
      - not recorded
      - not recorded
+   * - t37
+     - 9af1d41 (clone of r35)
+     - t36 with unset registers chosen after the reset: no answer after
+       955 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
