@@ -452,7 +452,8 @@ relation and believes nothing of. In t31 and t32 the proof passed in 22 s
 and 19 s, and the synthesized netlists and the placed DEF were byte-equal
 to those written without the stages. CI then passed here at a69bc35 (c34,
 ``ci: 24 passed, 0 failed`` in 36 minutes beside r31), with the placed
-proofs in 38 s and 15 s.
+proofs in 38 s and 15 s, and again at e633f5d, which differs in documents
+only (c38, ``ci: 24 passed, 0 failed`` in 35 minutes).
 
 10. Not run and open
 ====================

@@ -512,3 +512,13 @@ fill) with its share of the free row area.
      - not recorded
      - not recorded
      - not recorded
+   * - c38
+     - e633f5d
+     - CI (``.ci/run``, empty HOME) through placement in both grades:
+       24 passed, 0 failed in 35 minutes
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
