@@ -210,8 +210,8 @@ the edge on which the bank stores it, provided that all of the following hold:
 
 - the block lies in region k on that edge;
 - no strobe takes effect on that edge;
-- no strobe has been sampled since the write was accepted, including a strobe
-  sampled on the edge that accepted the write.
+- no strobe has been sampled since the write was accepted, including strobes
+  sampled on the edge that accepted the write and on the edge that stores it.
 
 The write itself is always stored. The encoder writes the rows of each block in
 ascending order and sends the command for a block only after the strobe that
@@ -257,10 +257,12 @@ command accepted on that edge starts at age 0.
 Validity is decided again at every bank read of a candidate: an 8x8 candidate
 is read twice (upper and lower 8x4 halves) and a 16x16 candidate twice in each
 of its four passes. A candidate with an invalid read is dropped. The decision
-for a read uses the tracker state and the age as they stand in the cycle before
-the bank samples the read, which is at most 3 cycles after the edge that
-samples a strobe. No read samples a bank of a retired region more than 4 cycles
-after the edge that samples its strobe.
+for a read uses the tracker state and the age as they stand after the edge two
+edges before the one on which the bank samples the read, so the last read
+decided on the state before a strobe samples its bank 2 edges after the edge
+that samples the strobe, before a write accepted after that edge is stored. No
+read samples a bank of a retired region more than 4 cycles after the edge
+that samples its strobe.
 
 3.5 Bounded outcome
 -------------------
@@ -432,9 +434,9 @@ order. The following table gives the fields of res_data.
      - zero
 
 In an empty beat the rank, vector and cost fields are zero. res_valid, once
-raised, stays high until the beat transfers. The engine keeps working while
-results wait: it holds two result buffers and starts a search only when one is
-free.
+raised, stays high until the beat transfers or a core reset takes effect. The
+engine keeps working while results wait: it holds two result buffers and
+starts a search only when one is free.
 
 6. Ring
 =======
@@ -461,8 +463,10 @@ ring_clk cycle later. The following table gives the beat's fields.
 
 The node acts on a beat whose hops field is 0. It forwards every beat with the
 hops field less 1, modulo 8. A write stores its data in the addressed register.
-A read forwards the register's value in the data field. Writes to read-only or
-reserved registers are ignored, and reads of reserved registers return 0.
+A read forwards the register's value in the data field. Beats act in the
+order in which they arrive, so a read returns the value of every earlier write.
+Writes to read-only or reserved registers are ignored, and reads of reserved
+registers return 0.
 
 6.2 Registers
 -------------
@@ -512,7 +516,10 @@ The following table gives the ring registers.
      - write, read
      - 0x00
      - a write commits registers 0 to 5; data bit 0 also clears the status
-       bits. Reads give bit 0 transfer busy, bit 1 commit waiting
+       bits. Reads give bit 0 transfer busy, bit 1 commit waiting. Bit 1 is
+       set from a commit or a ring reset until the transfer starts, and while
+       the core waits for a copy after its own reset. A commit has landed in
+       the core when both bits read 0.
    * - 7
      - status
      - read only
@@ -538,31 +545,40 @@ search uses the copy that the core holds when the search starts, for its whole
 run. The status register is a snapshot of the core's sticky bits, renewed with
 each transfer's acknowledgement and at least every 16 ring_clk cycles. A status
 clear requested with a commit takes effect when that copy lands in the core.
+A clear stays requested until a transfer lands, also when a later commit
+replaces the held one. A clear that has not landed in the core when a ring
+reset takes effect may be lost, and is then written again after the reset.
+
+ring_clk may stop between beats. The core keeps searching with its copy, and a
+copy that a commit or a core reset asks for crosses once ring_clk runs again.
 
 7. Resets
 =========
 
 The two resets are independent. Each is synchronized in its own domain by two
 flip-flop stages and reaches the logic synchronously. A reset takes effect on
-the second rising edge of its clock after the reset port falls; a transfer in
-the cycles before that edge is accepted and then cleared by the reset.
+the second rising edge of its clock after the reset port falls. A transfer
+accepted on that edge or on the edge before it is cleared by the reset, except
+that a reference write accepted before that edge is still stored.
 
 Core reset (rst_n low) empties the pipeline, the write queue, the original
-buffers and the waiting command, clears the tracker, the ranker and the status
-bits, holds ref_wr_ready, org_ready and cmd_ready low, and ignores ref_adv. The
-ring node keeps its registers. The core is in reset from the second rising
-edge of clk after rst_n falls to the second rising edge after rst_n rises, and
-ref_wr_ready, org_ready and cmd_ready are low in every cycle between those
-edges. ref_wr_ready and org_ready are high from the second rising edge after
-rst_n rises, so a write or an original row offered then is accepted on the
-third edge. cmd_ready stays low
+buffers, the waiting command and the result beats not yet transferred, clears
+the tracker, the ranker and the status bits, holds ref_wr_ready, org_ready,
+cmd_ready and res_valid low, and ignores ref_adv. The ring node keeps its
+registers. The reference buffer keeps its contents. The core is in reset from
+the second rising edge of clk after rst_n falls to the second rising edge
+after rst_n rises, and ref_wr_ready, org_ready, cmd_ready and res_valid are
+low in every cycle between those edges. ref_wr_ready and org_ready are high
+from the second rising edge after rst_n rises, so a write or an original row
+offered then is accepted on the third edge. cmd_ready stays low
 until a fresh copy of the committed bank has crossed. The core requests that
 copy itself during its reset, and holds the request until the ring node answers
 it, so a core reset of any length of 3 clk cycles or more brings a fresh copy.
 
 Ring reset (ring_rst_n low) returns the ring registers to their defaults,
-drops and forwards no beat while it lasts, and accepts beats from the third
-rising edge of ring_clk after ring_rst_n rises. The defaults are then
+still forwards the beat that it takes on the edge on which the reset takes
+effect, drops every later beat, and accepts beats again from the third rising
+edge of ring_clk after ring_rst_n rises. The defaults are then
 committed and cross to the core. The core keeps its copy until they have
 crossed, and cmd_ready is not affected.
 

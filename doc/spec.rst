@@ -142,7 +142,8 @@ stages from G to R are paid once per run. Over 32 searches that gives
 1,000 cycles. Every write costs a read cycle, and the workload has none in
 the measured interval. The bench requires at least 950 (FIGURE
 candidates_per_kcycle), which leaves 3% for the first command, the last
-result beats and bubbles between searches.
+result beats and bubbles between searches. The figure counts from the edge
+that accepts the first command to the last result beat.
 
 6. Clocks, resets and modes
 ===========================
@@ -202,7 +203,7 @@ The ring node's committed bank crosses to clk as a held word qualified by a
 synchronized request toggle, and the core acknowledges each copy back to the
 ring in the same way. Status crosses the other way as a held snapshot under
 the same handshake. The resets cross through their own synchronizers. Each
-crossing has a set_max_delay with -ignore_clock_latency of one destination
+crossing has a set_max_delay with -ignore_clock_latency of one clk
 period and its own entry in the sign-off configuration. No scan chain ends on
 the first stage of a synchronizer.
 
