@@ -155,15 +155,14 @@ reason = "result beat bits 63 to 51 are reserved and always zero (interface spec
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
+# rate_rank's slot costs and vectors (line 455) are clocked through a gate
+# opened only by an insert or a sort, so their empty else is reached only in
+# scan shift. It stays counted as a miss: an exclusion is matched by a line's
+# text, and lines 438 and 481, ordinary branches, hold the same text.
 [[coverage.exclude]]
 module = "search_sequencer"
 text   = ["if ({5'd0, word_room} < group_size) begin"]
 reason = "with LANES = 4 a group of two always fits its 16-sample segment, so the cut is taken only at LANES = 6"
-
-[[coverage.exclude]]
-module = "rate_rank"
-text   = ["end else if (sort_active[s]) begin"]
-reason = "the slot registers are clocked through a gate opened only by an insert or a sort, so the empty else is reached only with the gate's test enable high in scan shift"
 
 # ----------------------------------------------------------------------------
 # Faults
