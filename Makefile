@@ -461,12 +461,14 @@ reset-xcheck-final: $(FINAL_RESULTS)/6_final.def
 scan-shift-final: $(FINAL_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_DIR=$(FINAL_VERIFY)/scan_final
 
-# Release 1.5 adds the ECO level (mk/eco.mk): the ECO'd database with its
-# own sign-off configuration and the same checks. SIGNOFF_LEVELS picks the
-# levels; both run by default, the routed database of release 1.4 first.
-SIGNOFF_LEVELS ?= release_1_4 eco
+# Release 1.5 adds the ECO level (mk/eco.mk) and release 1.6 the clip level
+# (mk/clip.mk), each an ECO'd database with its own sign-off configuration
+# and the same checks. SIGNOFF_LEVELS picks the levels; all three run by
+# default, in the order in which they build on each other.
+SIGNOFF_LEVELS ?= release_1_4 eco clip
 SIGNOFF_RUN_STEPS  = $(if $(filter release_1_4,$(SIGNOFF_LEVELS)),$(SIGNOFF_STEPS)) \
-                      $(if $(filter eco,$(SIGNOFF_LEVELS)),$(ECO_STEPS))
+                      $(if $(filter eco,$(SIGNOFF_LEVELS)),$(ECO_STEPS)) \
+                      $(if $(filter clip,$(SIGNOFF_LEVELS)),$(CLIP_STEPS))
 
 signoff:
 	@test -n "$(strip $(SIGNOFF_RUN_STEPS))" || { echo "signoff: SIGNOFF_LEVELS names no level"; exit 1; }
@@ -486,7 +488,7 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS := place gating-check equiv-rtl signoff-function check-constraints check-floorplan check-pins check-grid audit-place equiv-place check-cases verify-cases signoff-early \
-            eco-bench-unpatched eco-units eco-units-unpatched eco-signoff-function
+            eco-bench-unpatched eco-units eco-units-unpatched eco-signoff-function clip-bench-unpatched clip-signoff-function
 
 # The fast grade through placement: synthesis, the placed-design checks, the
 # equivalence proof and the early sign-off run (about 3 minutes). Its
@@ -517,12 +519,14 @@ ci:
 
 include mk/gating.mk
 include mk/eco.mk
+include mk/clip.mk
 include mk/eco_units.mk
 
 help:
 	@echo "targets: views synth audit-synth place layout picture handoff handoff-check check-floorplan audit-place"
 	@echo "         bench-all model signoff-function signoff-early signoff ci gating-report gating-check"
 	@echo "         eco-src eco-synth eco-layout eco-bench eco-units equiv-eco eco-handoff (release 1.5)"
+	@echo "         clip-src clip-synth clip-layout clip-bench equiv-clip clip-handoff (release 1.6)"
 
 FORCE:
 

@@ -1834,10 +1834,218 @@ its own sign-off configuration and the same checks on the ECO'd database.
 - the case of D: the copy with the port buffer of cmd_data[65] made an
   inverter (tests/cases/eco_one_more_cell.py) must part, at held_malformed.
 
-The issue's form of D, from both resets held together with registers free,
+The form of D from both resets held together with registers free,
 as proof A runs, ended without an answer in four job forms on the trial of
 the 1.0 GHz grade (replace and reset modes, unset registers fixed, chosen
 after reset or coupled, 4 or 8 reset cycles, the search given up to 1,300
 s): the checker found no relation between the registers, because the new
 flop has no reset and no partner. ``make equiv-eco-from-reset`` keeps that
 job, which stays open.
+
+15. Clip age ECO
+================
+
+Release 1.6 mends the row clip of release 1.5 by a second functional ECO, on
+the ECO'd routed databases of release 1.5. Stage 2 of the clip judged a
+raster row with the search age of the current edge against the tracker
+snapshot, which is one edge older. On the edge on which a new CTU takes
+effect the age steps at once, so for one cycle a region that was current at
+age 0 was judged as previous at age 1, and every row in it was pushed as
+empty. A search that ran across the next CTU's first strobe then lost valid
+candidates and returned worse vectors with no sign (interface specification,
+section 3.5). The age is now taken one edge late as well, so that every term
+of the clip pairs the age with the tracker state of the same edge. The
+change is carried as release 1.5's was (section 14), in three parts:
+
+- ``eco/clip_rtl.patch`` and ``eco/clip_tb.patch``, which ``make clip-src``
+  applies after the patches of release 1.5 to a copy in build/clip_src.
+- ``flow/eco_clip_age.tcl``, which ``make clip-layout`` runs on each grade's
+  ECO'd routed database of release 1.5 in a flow variant of its own (clip).
+- ``signoff/citrine_ibc_clip.toml`` and ``signoff/citrine_ibc_fast_clip.toml``,
+  with the locked limits of the grade, a [frozen] table whose start is the
+  grade's ECO'd database of release 1.5, and the ECO's own targets (section
+  15.6).
+
+15.1 RTL change
+---------------
+
+search_clip registers the search age (age_seen) and the age of the waiting
+command (held_age_seen) on every clk edge, and stage 2 reads snap_age, which
+is held_age_seen in the cycle after a search starts and age_seen otherwise.
+The search's own age is loaded on its start edge from the command's age,
+stepped if a new CTU takes effect on that edge, so on the first row the age
+that belongs to the snapshot is the command's. The start is srch_start, the
+sequencer's registered start to the ranker, which is high in exactly that
+cycle. Stage 3 keeps snap_coded_late, which already paired the coded map
+with the owners and k of stage 2. citrine_search wires held_age and
+srch_start to the clip. Neither register has a reset. Both follow their
+inputs on every edge in reset, and no row is judged until a search starts.
+
+The age paths into stage 2 now start at the new registers and srch_start,
+which sits about 32 um from the clip. The worst path into stage 2 still
+starts at walk_top, as in release 1.5.
+
+15.2 Netlist change
+-------------------
+
+The script finds every object by query and stops on anything that differs
+from the plan. The following table gives the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Object
+     - Cells
+     - Connection
+   * - age select of release 1.5
+     - kept
+     - per bit two AOI21 in the clip that select the slot age registers by
+       cur_slot's QN. The second gives the complement of the age and feeds
+       the clip alone, which the script checks.
+   * - age_seen[1:0] and held_age_seen[1:0]
+     - 4 scan flops, the cell of snap_k[1]
+     - D from an INVx1 on the old age net and from an INVx1 on held_age's
+       QN, CLK on the clock leaf of snap_k[1], which the script traces to
+       the clk port through no clock gate
+   * - started
+     - 1 INVx2 (RVT)
+     - from srch_start's QN. The QN itself is the complement.
+   * - snap_age select (eco_clip_age_mux_0 and 1)
+     - 2 AO22x1 (RVT)
+     - (started AND held_age_seen QN) OR (NOT started AND age_seen QN), the
+       complement of snap_age, to every load of the old age net, which keeps
+       the polarity that those gates read
+   * - hold cells
+     - as the hold round needs (section 15.5)
+     - on the nets of the change and the scan links only
+
+The old age net keeps one load, the inverter into age_seen. No start cell is
+removed, resized or moved.
+
+15.3 Placement
+--------------
+
+Each new cell starts at the centre of the cells it connects: a flop between
+its source, the clock leaf driver and the loads of the old age net, each
+inverter at its source, each AO22 at those loads, the started inverter
+between srch_start and the AO22s. Detailed placement legalizes the new cells
+alone with every start cell locked, as in section 14.3.
+
+15.4 Scan
+---------
+
+Each new flop joins a core chain after the flop nearest to it on its own
+clock leaf, or nearest at all where that leaf has no flop of a chain that
+may grow. A chain may grow where the core chains then stay within two flops
+of each other, the bound of the floorplan check, and the ring_clk chain is
+left alone. SI comes from that flop's QN and the new QN feeds the SI that
+the flop fed. A link that passes a buffer or inverter which also drives
+logic is passed over, because moving it would move that logic too. Each
+flop adds one inversion to its chain. The script writes the stitch record of the ECO, which the chain file
+of the hand-off, the hold classes and the shift simulation read.
+
+15.5 Timing of the new paths
+----------------------------
+
+The new paths are one-cycle paths of clk into the new flops, from the new
+flops through the AO22 into stage 2, and the scan links. The script times
+them on its own extraction after the first route and runs one hold round
+where one is below the flow's 10 ps margin, with every start cell and
+every start net held but those that now feed a new SI. The following table
+gives the worst slack of each class on the script's extraction in the trial
+runs t39 (1.0 GHz) and t40 (fast grade), setup and hold each at its worst
+corner. The sign-off timing of the whole database is in the README, section
+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.0 GHz setup / hold (ps)
+     - 833 ps setup / hold (ps)
+   * - into age_seen and held_age_seen D, before the hold round
+     - +666.9 / +14.3
+     - +416.4 / +31.1
+   * - stage 2 D pins (s2_use, s2_limited)
+     - +268.6 / +26.4
+     - +189.1 / +37.4
+   * - scan links into and out of the new flops, before the hold round
+     - +796.6 / -2.0
+     - +605.0 / +11.3
+   * - D pins and scan links after the hold round
+     - +666.9 / +25.0 and +757.1 / +20.4
+     - no round
+
+In the 1.0 GHz grade the SI of held_age_seen[0] comes from a flop of the
+issue stage on another clock leaf, and the round added ten buffers. The
+fast grade needed no round.
+
+15.6 Targets of the ECO
+-----------------------
+
+The [frozen] table keeps ports, pins, pin order, outline, placement and the
+clock tree of release 1.5 (except the four flops added). The following goals
+bound what the sign-off command counts against that start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Figure
+     - Bound
+     - Reason
+   * - cells_added
+     - 31
+     - 11 cells of the change (section 15.2) and at most 20 hold cells,
+       twice what the 1.0 GHz trial needed
+   * - cells_removed
+     - 0
+     - the change only adds; fill and decap cells are not counted
+   * - cells_resized
+     - 0
+     - repair may not resize a start cell
+   * - cells_moved
+     - 0
+     - start cells are locked while the new cells are legalized
+   * - nets_rerouted
+     - 55
+     - 25 nets of the change at most (11 new, up to 14 start nets with a pin
+       changed), one for each hold cell, and ten for neighbours that the
+       detailed router redraws
+
+The targets of release 1.5 stand as they were: the 1.0 GHz and 833 ps
+periods, at least 950 candidates per 1,000 cycles, and the bounds of
+section 14.6 on the level of release 1.5.
+
+15.7 Build and proofs
+---------------------
+
+``make signoff`` builds the three levels of a grade in order: the routed
+database of release 1.4, the ECO of release 1.5 and this ECO, each with its
+sign-off configuration and the project's checks. ``make equiv-clip`` proves
+the ECO:
+
+- A: the routed netlist of release 1.6 equal to its RTL, from both resets
+  held together, with the stages of its synthesis as hints;
+- B: the synthesis of the RTL of release 1.6 equal to that RTL;
+- C: the routed netlist equal to that synthesis, register by register;
+- the case of C: the netlist with one load of the new snap_age select moved
+  back to the old age net (tests/cases/clip_old_age.py) must part, at the
+  stage 2 registers of the clip alone.
+
+No proof against the netlist of release 1.5 stands in for D of section 14.7,
+because the change alters the function on every edge on which the age
+steps and adds registers with no partner there. The testbench's
+overtake cases give the changed function instead. They run after the newctu
+run, since the sign-off bench takes twelve runs, and alone as
+``+test=overtake``. Every search lies in region 1, which is current at age 0
+before a new CTU opens region 0 and previous at age 1 after it, so every
+vector stays valid and the result must equal that of the same search without
+the new CTU, both exactly and as a bounded outcome. The strobe takes effect
+0 to 8, 20 and 38 edges after acceptance on a textured reference (the
+original is the reference's block at (83, 27), so the first vector is (3,
+-5) at cost 24), and 1 to 7 edges after acceptance on a flat reference, with
+six rate references that between them rank every row of the window first.
+Both sizes run, 104 searches in all, and ``make clip-bench-unpatched``
+requires the cases to fail on the RTL of release 1.5.

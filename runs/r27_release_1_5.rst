@@ -469,7 +469,7 @@ only (c38, ``ci: 24 passed, 0 failed`` in 35 minutes).
   end of a session; they judged nothing.
 - r31 ran at 95a61a3, before the proofs took the stages of synthesis as
   hints; r35 and c34 ran with them.
-- Proof D in the issue's form, from both resets with registers free, has no
+- Proof D from both resets with registers free has no
   answer (section 6); the settled copy stands in, and the step from a reset
   to the settled flop is argued in the specification, section 14.1.
 - CI runs the ECO configuration's lock, design and bench checks; coverage
