@@ -175,12 +175,15 @@ gating-report-eco: eco-work $(ECO_RESULTS)/6_final.def
 # the same claim from both resets with registers free, which
 # equiv-eco-from-reset still runs (specification section 14.7). D's case
 # changes one more cell, the port buffer of bit 65, and must part at
-# held_malformed.
+# held_malformed. A and B take the stages of the patched synthesis as hints
+# of the search, as the proofs of release 1.4 do, since A gave no answer
+# without them on a loaded host.
 ECO_EQUIV    := $(ECO_DIR)/verify/equiv
 ECO_NETLIST  := $(ECO_RESULTS)/6_final.v
 ECO_HELD     := cmd_data[64]=0
 
 equiv-eco: EQUIV_SOURCES := $(ECO_SRC)/rtl
+equiv-eco: EQUIV_HINTS = $(ECO_DIR)/synth/stages
 equiv-eco: $(ECO_RESULTS)/6_final.def $(ECO_SYNTH)
 	$(call EQUIV_RUN_RESET,$(ECO_NETLIST),$(ECO_EQUIV)/rtl)
 	$(call EQUIV_RUN,$(ECO_SYNTH),$(ECO_EQUIV)/synthesis_rtl)
