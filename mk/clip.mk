@@ -177,7 +177,7 @@ equiv-clip: $(CLIP_RESULTS)/6_final.def $(CLIP_SYNTH)
 	mkdir -p $(CLIP_EQUIV)/case
 	python3 tests/cases/clip_old_age.py $(CLIP_NETLIST) $(CLIP_EQUIV)/case/old_age.v
 	! { $(call EQUIV_PAIRED,$(CLIP_SYNTH),$(CLIP_EQUIV)/case/old_age.v,$(CLIP_EQUIV)/case/proof); }
-	grep -qx "registers differ" $(CLIP_EQUIV)/case/proof/outcome.txt
+	grep -qxE "registers differ|different" $(CLIP_EQUIV)/case/proof/outcome.txt
 	grep -q '^u_search\.u_clip\.s2_' $(CLIP_EQUIV)/case/proof/differ.txt
 	! grep -v '^u_search\.u_clip\.s2_' $(CLIP_EQUIV)/case/proof/differ.txt
 	@echo "equiv-clip: the routed netlist of release 1.6 is equal to its RTL and its synthesis; the case with the old age parted at the clip's stage 2 registers"

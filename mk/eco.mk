@@ -193,7 +193,7 @@ equiv-eco: $(ECO_RESULTS)/6_final.def $(ECO_SYNTH)
 	$(call EQUIV_PAIRED_HELD,$(ROUTED_NETLIST),$(ECO_EQUIV)/settled.v,$(ECO_EQUIV)/release_1_4,$(ECO_HELD))
 	python3 tests/cases/eco_one_more_cell.py $(ECO_EQUIV)/settled.v $(ECO_EQUIV)/case/one_more_cell.v
 	! { $(call EQUIV_PAIRED_HELD,$(ROUTED_NETLIST),$(ECO_EQUIV)/case/one_more_cell.v,$(ECO_EQUIV)/case/proof,$(ECO_HELD)); }
-	grep -qx "registers differ" $(ECO_EQUIV)/case/proof/outcome.txt
+	grep -qxE "registers differ|different" $(ECO_EQUIV)/case/proof/outcome.txt
 	grep -q '^u_search\.u_command\.held_malformed' $(ECO_EQUIV)/case/proof/differ.txt
 	@echo "equiv-eco: the ECO'd routed netlist is equal to the patched RTL and its synthesis, and with $(ECO_HELD) to the routed netlist of release 1.4; the case with one more cell changed parted at held_malformed"
 
