@@ -15,6 +15,22 @@ citrine_ibc,setup_slack_ns,0.041282
 citrine_ibc,synth_cells,33900
 citrine_ibc,timed_endpoints,42260
 citrine_ibc,wire_length_um,314117
+citrine_ibc_clip,bench_candidates_per_kcycle,978
+citrine_ibc_clip,bench_coding_candidates_per_kcycle,953
+citrine_ibc_clip,bench_cycles,5314
+citrine_ibc_clip,cell_area_um2,5979
+citrine_ibc_clip,core_area_um2,24627.1
+citrine_ibc_clip,die_area_um2,25329.1
+citrine_ibc_clip,excepted_endpoints,208
+citrine_ibc_clip,exceptions,25
+citrine_ibc_clip,hold_slack_ns,0.005122
+citrine_ibc_clip,max_delays_ns,1
+citrine_ibc_clip,period_ns,1
+citrine_ibc_clip,power_mw,62.2335
+citrine_ibc_clip,setup_slack_ns,0.041282
+citrine_ibc_clip,synth_cells,33922
+citrine_ibc_clip,timed_endpoints,42285
+citrine_ibc_clip,wire_length_um,314738
 citrine_ibc_eco,bench_candidates_per_kcycle,978
 citrine_ibc_eco,bench_coding_candidates_per_kcycle,953
 citrine_ibc_eco,bench_cycles,5314
