@@ -63,6 +63,22 @@ citrine_ibc_fast,setup_slack_ns,0.02181
 citrine_ibc_fast,synth_cells,34966
 citrine_ibc_fast,timed_endpoints,42260
 citrine_ibc_fast,wire_length_um,310901
+citrine_ibc_fast_clip,bench_candidates_per_kcycle,978
+citrine_ibc_fast_clip,bench_coding_candidates_per_kcycle,953
+citrine_ibc_fast_clip,bench_cycles,5314
+citrine_ibc_fast_clip,cell_area_um2,6053.09
+citrine_ibc_fast_clip,core_area_um2,24627.1
+citrine_ibc_fast_clip,die_area_um2,25329.1
+citrine_ibc_fast_clip,excepted_endpoints,208
+citrine_ibc_fast_clip,exceptions,25
+citrine_ibc_fast_clip,hold_slack_ns,0.010536
+citrine_ibc_fast_clip,max_delays_ns,0.833
+citrine_ibc_fast_clip,period_ns,0.833
+citrine_ibc_fast_clip,power_mw,74.1594
+citrine_ibc_fast_clip,setup_slack_ns,0.021908
+citrine_ibc_fast_clip,synth_cells,34840
+citrine_ibc_fast_clip,timed_endpoints,42285
+citrine_ibc_fast_clip,wire_length_um,311647
 citrine_ibc_fast_eco,bench_candidates_per_kcycle,978
 citrine_ibc_fast_eco,bench_coding_candidates_per_kcycle,953
 citrine_ibc_fast_eco,bench_cycles,5314
