@@ -764,3 +764,74 @@ The following table gives the findings and what was done with each.
      - note
      - Lines are split by pattern and the names written as read.
      - scan-shift-eco, eco-handoff
+
+The ECO plan of release 1.6 (spec section 15) was reviewed against the
+requirements and the interface rules on validity and age before the
+recorded runs, with both patches, the script and the trial ECOs of both
+grades at hand. The cases worked through it were a new-CTU strobe taking
+effect on the edge before the start edge, on the start edge, on the edge
+after it and on the last row edge, searches back to back, a search started
+right after acceptance, a command age of 2, a core reset on or before the
+start edge and stage 1 of a 16x16 search. Every term of the clip paired age
+and tracker state of the same edge in all of them. The following table
+gives the findings and what was done with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-71
+     - The plan and mk/clip.mk named the test patch before it was written,
+       so make clip-src and everything built from the patched copy stopped.
+     - serious
+     - The overtake cases were written from the interface specification
+       and the test patch added before the layout level was wired in.
+     - clip-bench, clip-bench-unpatched
+   * - DR-72
+     - A clip that drops the start select and judges the first row with the
+       slot's old age passes a sweep that starts from reset, because that
+       age is 0 like the command's. In normal running the slot's age is
+       that of the search two commands back, often 1 or 2.
+     - minor
+     - The overtake cases run many searches in a row, each overtaken by a
+       new CTU, so the slot's old age differs from the command's. That
+       copy fails them (strobe 1 to 7 edges after acceptance).
+     - overtake cases on a copy without the start select (run record)
+   * - DR-73
+     - The scan stitch accepted a link through a buffer or inverter that
+       also drives logic, and would then have moved that logic onto the new
+       flop (46 such links at 1.0 GHz, 85 in the fast grade, one 30 um from
+       a new flop).
+     - minor
+     - A position is taken only where every net from the flop's QN to the
+       next SI carries the link alone, else the next nearest.
+     - equiv-clip (proofs A and C), scan-shift-clip
+   * - DR-74
+     - The shortest-chain rule sent two new flops far out of the clip onto
+       other clock leaves, where eight of the ten hold buffers then stood.
+     - note
+     - A flop joins the nearest flop on its own leaf among the chains that
+       stay within two flops of the others, the floorplan check's bound.
+       The 1.0 GHz grade still needs ten hold buffers, since the chains
+       that may grow hold no flop on that leaf for two of the flops.
+     - check-floorplan-clip, eco summary of the recorded runs
+   * - DR-75
+     - Spec section 15 gave hold figures after the hold round as before it,
+       placed the ten buffers on one link, and called the new paths into
+       stage 2 no longer than before, though one starts at srch_start about
+       32 um away.
+     - note
+     - Section 15 gives the figures of the trial logs before and after the
+       round and states where the worst stage 2 path starts.
+     - trial logs t39 and t40
+   * - DR-76
+     - The integration notes did not give the chains that grow, whose
+       scan_out inversion and test patterns change.
+     - note
+     - The integration notes give the chains of release 1.6 (section 15).
+     - clip-handoff chain file

@@ -900,3 +900,46 @@ what differs from release 1.4.
      - 26 cells added in the 1.0 GHz grade and 25 in the fast grade (the
        flop, 18 AOI22, an inverter, a buffer, a tie cell and four or three
        hold cells); none removed, resized or moved
+
+15. Release 1.6
+===============
+
+Release 1.6 is the ECO'd database of release 1.5 of each grade with the
+clip age ECO (specification, section 15). Searches that a new CTU overtakes
+now rate every vector that stays valid, and results are otherwise those of
+release 1.5. The encoder's obligations and every port are unchanged.
+
+``make clip-handoff`` writes the hand-off set into ``build/clip/handoff``
+(``build/fast/clip/handoff`` for the fast grade) with the read-back check
+and the parent routing test of sections 6 and 7.4, after ``make handoff``
+has written that of release 1.4. Both passed in the clones of r46 and r47: every corner and mode read back equal to the source, and the parent routed 371 of 371 nets with 0 markers. The following table gives
+what differs from release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6 against release 1.5
+   * - ports, pins, pin order, outline, supply pins
+     - unchanged (sign-off [frozen] against release 1.5: ports, pins,
+       pin_order and outline, 0 changes)
+   * - abstract (LEF)
+     - equal to release 1.4 in size, every pin with its shapes and every
+       obstruction layer (``scripts/compare_abstract.py``, in make
+       clip-handoff)
+   * - timing views and mode constraints
+     - written again from the ECO'd database, and the parent must take them
+   * - scan chains
+     - age_seen[0] and [1] and held_age_seen[0] and [1] each join a core
+       chain beside a flop of their own clock leaf or the nearest flop that
+       keeps the chains within two flops of each other. At 1.0 GHz chains
+       0, 1, 4 and 5 grow by one flop and one inversion, to 1,140 flops,
+       so their scan_out shows a bit the other way round from release 1.5.
+       In the fast grade chain 0 grows by two flops and two inversions,
+       and chains 4 and 6 by one each, to 1,140 flops. Test patterns for
+       those chains change, and the chain file of each hand-off set names
+       the new flops
+   * - cells and nets
+     - 21 cells added in the 1.0 GHz grade and 11 in the fast grade (four
+       flops, four inverters, two AO22, one inverter, and ten hold buffers
+       at 1.0 GHz); none removed, resized or moved

@@ -2,7 +2,96 @@
 Citrine-IBC release notes
 ==============================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 mends the row clip, which judged a raster row with the search
+age of the current edge against a tracker snapshot one edge older. In the
+cycle after a new CTU took effect, a region current at age 0 was then
+judged previous at age 1, and its rows were dropped, so a search that ran
+across the next CTU's first strobe could return worse vectors with no sign
+(interface specification, section 3.5). The clip now takes the age one edge
+late as well. The change is a second functional ECO, on the ECO'd routed
+databases of release 1.5 of both grades, which make still rebuilds from the
+frozen RTL of release 1.4 and the patches and script of release 1.5. The
+RTL and test changes are patches in eco/, and ``flow/eco_clip_age.tcl``
+adds 21 cells to the 1.0 GHz grade (ten of them hold buffers) and 11 to the
+fast grade, and moves, resizes or removes none. ``make signoff`` builds the
+three levels of a grade. Runs r46 (1.0 GHz) and r47 (fast grade) recorded the new level from empty build folders beside the locked files, each with ``SIGNOFF PASS`` and 14 of 14 own steps, and r45 and r48 ran the levels of releases 1.4 and 1.5 again, each with ``SIGNOFF PASS`` and its records compared (``runs/r45_release_1_6.rst``).
+
+1.1 Changes from release 1.5
+----------------------------
+
+- Every vector that stays valid from the acceptance of a command to its
+  last result beat is rated, also when a new CTU takes effect during the
+  search. Results of searches that no new CTU overtakes are unchanged.
+- Four flops (age_seen and held_age_seen, two bits each), four inverters,
+  two AO22 and an inverter beside the clip, and ten hold buffers in the
+  1.0 GHz grade (``doc/spec.rst``, section 15).
+- The flops join four core chains, which grow by one flop and one inversion
+  each, chain 0 of the fast grade by two (``doc/integration.rst``, section
+  15). Test patterns for those chains change.
+- Ports, pins, pin order, outline, supply pins and the abstract are those of
+  release 1.4.
+- The coverage exclusion of rate_rank is gone, since the command matches
+  it by a line's text and the three lines that hold that text include two
+  ordinary branches. The one branch that it was meant for, an empty else
+  reached only in scan shift, counts as a miss (``signoff/pending``).
+- The ECO proofs of release 1.5 take the stages of its synthesis as hints of
+  their search, as those of release 1.4 do.
+
+1.2 Figures
+-----------
+
+The following table gives the main figures against those of release 1.5.
+The README, section 1, holds the full table of targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, r45 (1.5)
+     - 1.0 GHz, r46 (1.6)
+     - fast, r48 (1.5)
+     - fast, r47 (1.6)
+   * - setup slack at SS, functional mode
+     - +41.3 ps
+     - +41.3 ps
+     - +21.9 ps
+     - +21.9 ps
+   * - hold slack, worst mode and corner (FF)
+     - +5.5 ps
+     - +5.1 ps
+     - +13.2 ps
+     - +10.5 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 0.76%, 0.85%
+     - 0.76%, 0.85%
+     - 1.42%, 1.19%
+     - 1.42%, 1.19%
+   * - power of the workload at TT (estimate)
+     - 62.23 mW
+     - 62.23 mW
+     - 74.15 mW
+     - 74.16 mW
+   * - cell area
+     - 5,976.2 um2
+     - 5,979.0 um2
+     - 6,051.1 um2
+     - 6,053.1 um2
+
+1.3 Known limits
+----------------
+
+- No proof relates the netlist of release 1.6 to that of release 1.5, since
+  the function differs on every edge on which the age steps. The overtake
+  cases of the testbench give the changed function.
+- The overtake cases check each row of the window with the strobe on each
+  of the first seven edges after acceptance, and single vectors only on a
+  textured reference at chosen edges.
+- Everything listed for release 1.5 below still holds.
+
+2. Release 1.5
 ==============
 
 Release 1.5 makes command bit 64 the rate reference: at 1 the rate term of
@@ -22,7 +111,7 @@ step passing (``runs/r27_release_1_5.rst``). The release runs r31
 folders, each level with ``SIGNOFF PASS`` and its record compared, and
 every own step passing.
 
-1.1 Changes from release 1.4
+2.1 Changes from release 1.4
 ----------------------------
 
 - cmd_data[64] is the rate reference (0 predictor 0, 1 predictor 1); a
@@ -47,7 +136,7 @@ every own step passing.
   host the proof of the placed netlist gave no answer without them. The
   netlists, the layouts and the claims of the proofs are unchanged.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The following table gives the main figures of the ECO'd databases against
@@ -93,7 +182,7 @@ targets.
      - 1,394
      - 1,397
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
 - Proof D runs register by register on a copy in which held_rate_ref is
@@ -110,7 +199,7 @@ targets.
 - Everything listed for release 1.4 below still holds for the ECO'd
   databases.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 puts every register group of 8 bits or more that held its value
@@ -134,7 +223,7 @@ sums as required, but the checker ran out of time before naming the changed
 cell on a loaded machine, and the same step passed alone in the same clone
 (``runs/r27_release_1_5.rst``, section 2).
 
-2.1 Changes from release 1.3
+3.1 Changes from release 1.3
 ----------------------------
 
 - 65 clock gates on the hold groups of spec section 13.4, 99 in all; the
@@ -155,7 +244,7 @@ cell on a loaded machine, and the same step passed alone in the same clone
 - The RTL proof of the placed and routed netlists runs from both resets
   held together.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The following table gives the main figures of both grades against release
@@ -215,7 +304,7 @@ The following table gives the main figures of both grades against release
      - 52.6% of 11,909 um2
      - 52.8% of 11,587 um2
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 The limits of release 1.3 (section 2.3) apply, but for clock gating. In
@@ -226,7 +315,7 @@ fast grade), among them the listed groups of ``doc/hold_groups.tsv``. The
 fast grade's drop of 1.42% on VDD leaves 0.08% to the goal of 1.5%. A parent
 that placed releases 1.1 to 1.3 must follow the new outline and pins.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 signs off both grades again, on one supply grid that uses M8 and
@@ -243,7 +332,7 @@ models, and its release run r19 started from an empty build folder as well.
 The fast grade's release run was not run. Its recorded run r18 compared the
 locked files and passed every check.
 
-3.1 Changes from releases 1.1 and 1.2
+4.1 Changes from releases 1.1 and 1.2
 -------------------------------------
 
 - Grid: M8 straps 0.36 um wide, each laid over a rail of its own net on
@@ -264,7 +353,7 @@ locked files and passed every check.
   so that the parent keeps at least half of the 3%.
 - The fast grade's limits file is in the locked set.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The following table gives the main figures of both grades against their
@@ -309,7 +398,7 @@ previous releases. The README, section 1, holds the full table of targets.
      - 52.6%
      - 52.6%
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 The limits of release 1.2 (section 3.3) apply, but for the grid and the
@@ -320,7 +409,7 @@ fed, and their effect under an uneven feed was not measured. A third of the
 flops hold their value through a mux rather than a clock gate, and 42 groups
 would save about 1.6 mW if gated (``doc/spec.rst``, section 13).
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is the fast grade of Citrine-IBC: the RTL of release 1.1
@@ -334,7 +423,7 @@ GRADE=fast``), and the README names its commit. Release 1.1 stays as it
 was, and every target without ``GRADE`` still builds it. The hand-off set is
 that of release 1.1, written into ``build/fast/handoff``.
 
-4.1 Changes from release 1.1
+5.1 Changes from release 1.1
 ----------------------------
 
 - clk runs at 833 ps in the functional mode. The port budgets keep their
@@ -354,7 +443,7 @@ that of release 1.1, written into ``build/fast/handoff``.
 - The grade has its own sign-off configuration and limits file, and a
   design description with clk and the workload run at 833 ps.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The following table gives the main figures of run r14 against those of
@@ -394,7 +483,7 @@ release 1.1. The README, section 1, holds the full table of targets.
      - 978
      - 978
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The limits of release 1.1 (section 4.3) apply, but for the drop. In
@@ -404,7 +493,7 @@ parent's grid, which has no M8 lateral paths in the grade, and neither
 release carries spare cells for a metal-only fix (Citrine-IBC integration
 notes, sections 7.3, 12 and 13).
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is the same RTL (commit 9cf9b59) on a smaller L, 203.04 x
@@ -417,7 +506,7 @@ release is tagged ``v1.1``, and the README names its commit. The contents and
 the hand-off set are those of release 1.0 (sections 3.1 and 3.2), with the
 additions below.
 
-5.1 Changes from release 1.0
+6.1 Changes from release 1.0
 ----------------------------
 
 - The outline shrinks from 205.632 x 128.52 um to 203.04 x 126.9 um, and its
@@ -436,7 +525,7 @@ additions below.
   abstract of release 1.0 fails that test.
 - The locked set now holds the testbench beside the limits.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The following table gives the main figures of run r11 against those of
@@ -476,7 +565,7 @@ release 1.0. The README, section 1, holds the full table of targets.
      - 978
      - 978
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 The limits of release 1.0 (section 5.5) still apply, except that the
@@ -486,7 +575,7 @@ no longer stand back from their edges. In addition, the drop on VDD rose to
 notes, section 7.3), and the parent routing test approaches each pin only
 straight along its track.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is the first hand-off of Citrine-IBC, the intra block copy search
@@ -498,7 +587,7 @@ layout and gave ``SIGNOFF PASS`` with 30 checks passed, the locked limits,
 the known faults and the record among them (``runs/r09_release.rst``). The
 release is tagged ``v1.0``, and the README names its commit.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The following table gives what the release holds.
@@ -527,7 +616,7 @@ The following table gives what the release holds.
    * - run table and run records
      - ``runs/``
 
-6.2 Hand-off set
+7.2 Hand-off set
 ----------------
 
 ``make handoff`` writes the hand-off set from the routed layout into
@@ -559,7 +648,7 @@ full.
    * - ``citrine_ibc_readback.txt``
      - worst slacks of the hand-off set timed alone, against the source
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The following table gives the main figures of run r08, which the release run
@@ -585,7 +674,7 @@ repeated. The README, section 1, holds the full table of targets.
    * - 8x8 candidates per 1,000 cycles (LANES = 4)
      - 978
 
-6.4 Changes since the first sign-off
+7.4 Changes since the first sign-off
 ------------------------------------
 
 The first full sign-off was run r07. Release 1.0 differs from it as follows.
@@ -603,7 +692,7 @@ The first full sign-off was run r07. Release 1.0 differs from it as follows.
   protocol models (``runs/faults.rst``).
 - The locked limits carry the outline as a goal (26,428 um2 at most).
 
-6.5 Known limits
+7.5 Known limits
 ----------------
 
 The following items stay open or qualify the figures. The README, section 3,

@@ -522,3 +522,80 @@ fill) with its share of the free row area.
      - not recorded
      - not recorded
      - not recorded
+   * - t39
+     - f5fc3d3 (trial before it)
+     - ECO of release 1.6 on the 1.0 GHz database of release 1.5
+       (``make clip-layout``): 21 cells (10 hold), 35 nets rerouted
+     - +32.2 (router's extraction)
+     - 0
+     - +7.2 (router's extraction)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - t40
+     - f5fc3d3 (trial before it)
+     - the same in the fast grade: 11 cells, 23 nets rerouted
+     - +10.3 (router's extraction)
+     - 0
+     - +11.3 (router's extraction)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - t41 to t44
+     - d400202 (trial before it)
+     - ``signoff run --only coverage`` of the four configurations of
+       releases 1.4 and 1.5 without the rate_rank exclusion: all pass
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r45
+     - d400202
+     - levels release_1_4 and eco, 1.0 GHz: ``SIGNOFF PASS`` for both,
+       records compared; equiv-eco passed on its rerun at 024d80e
+     - +41.3
+     - 0
+     - +5.5 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 5,976 (ECO level)
+   * - r46
+     - f5fc3d3
+     - clip level, 1.0 GHz, recorded: ``SIGNOFF PASS``, 14 of 14 own steps
+     - +41.3
+     - 0
+     - +5.1 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 5,979
+   * - r47
+     - 024d80e
+     - clip level, fast grade, recorded: ``SIGNOFF PASS``, 14 of 14 own
+       steps
+     - +21.9 (833 ps)
+     - 0
+     - +10.5 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 6,053
+   * - c48
+     - f5fc3d3
+     - CI (``.ci/run``, empty HOME): 26 passed, 0 failed in 29 minutes
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r48
+     - 024d80e
+     - levels release_1_4 and eco, fast grade: ``SIGNOFF PASS`` for both,
+       records compared, 27 of 27 own steps
+     - +21.9 (833 ps)
+     - 0
+     - +13.2 (FF)
+     - not recorded
+     - 0 (deck passes)
+     - 6,051 (ECO level)
