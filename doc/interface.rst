@@ -574,6 +574,10 @@ offered then is accepted on the third edge. cmd_ready stays low
 until a fresh copy of the committed bank has crossed. The core requests that
 copy itself during its reset, and holds the request until the ring node answers
 it, so a core reset of any length of 3 clk cycles or more brings a fresh copy.
+At power-up, rst_n must stay low until ring_rst_n has been low for 3 ring_clk
+cycles. A core that leaves reset earlier may take a copy of the ring node's
+power-up state and search with it until the defaults of the ring reset have
+crossed.
 
 Ring reset (ring_rst_n low) returns the ring registers to their defaults,
 still forwards the beat that it takes on the edge on which the reset takes
