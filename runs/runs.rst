@@ -599,3 +599,15 @@ fill) with its share of the free row area.
      - not recorded
      - 0 (deck passes)
      - 6,051 (ECO level)
+   * - t49
+     - 3651ddd (trial configuration, not committed)
+     - ``signoff run --only coverage`` of citrine_ibc with one more
+       exclusion, module rate_rank, text ``rate_rank.sv:455``, sign-off
+       command 1.6d: FAIL, "this exclusion matches 0 points"; the
+       ``tool:`` row coverage_rate_rank_455 stands
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
