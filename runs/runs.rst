@@ -611,3 +611,13 @@ fill) with its share of the free row area.
      - not recorded
      - not recorded
      - not recorded
+   * - c49
+     - 3211950
+     - CI (``.ci/run``, empty HOME, fresh clone): 26 passed, 0 failed in
+       30 minutes
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
