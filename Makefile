@@ -48,6 +48,7 @@ FINAL_VERIFY  ?= $(BUILD)/verify
 include tools/tools.mk
 include mk/bench.mk
 include mk/parent.mk
+include mk/needs.mk
 -include mk/model.mk
 -include mk/verify.mk
 
@@ -472,6 +473,8 @@ SIGNOFF_RUN_STEPS  = $(if $(filter release_1_4,$(SIGNOFF_LEVELS)),$(SIGNOFF_STEP
 
 signoff:
 	@test -n "$(strip $(SIGNOFF_RUN_STEPS))" || { echo "signoff: SIGNOFF_LEVELS names no level"; exit 1; }
+	@echo "=== needs"; $(MAKE) --no-print-directory needs \
+	  || { echo "signoff: stopped before its first step, a program that it needs is missing"; exit 1; }
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_RUN_STEPS); do \
 	  echo "=== $$step"; \
@@ -487,7 +490,7 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := place gating-check equiv-rtl signoff-function check-constraints check-floorplan check-pins check-grid audit-place equiv-place check-cases verify-cases signoff-early \
+CI_STEPS := needs needs-case model place gating-check equiv-rtl signoff-function check-constraints check-floorplan check-pins check-grid audit-place equiv-place check-cases verify-cases signoff-early \
             eco-bench-unpatched eco-units eco-units-unpatched eco-signoff-function clip-bench-unpatched clip-signoff-function
 
 # The fast grade through placement: synthesis, the placed-design checks, the

@@ -15,7 +15,7 @@ MODEL_FAULTS   ?= $(sort $(wildcard tests/cases/refmem_*.patch))
 # ----------------------------------------------------------------------------
 model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.pass)
 
-$(MODEL_DIR)/%.pass: models/%.m mk/model.mk
+$(MODEL_DIR)/%.pass: models/%.m mk/model.mk | needs
 	@rm -f $@
 	@$(MAKE) --no-print-directory model-check MODEL=$*
 	@touch $@
@@ -58,7 +58,7 @@ model-check:
 # Every patch tests/cases/refmem_*.patch puts one fault into a copy of the
 # models and names the error that the model must report. The sign-off
 # configuration plants the same patches and runs the same check.
-model-faults:
+model-faults: needs
 	@test -n "$(MODEL_FAULTS)" || { echo "model: no fault patches found"; exit 1; }
 	@status=0; \
 	for case in $(MODEL_FAULTS); do \

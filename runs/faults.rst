@@ -148,11 +148,15 @@ named faults among the checks not run:
    PASS  mutants      2 of 2 items passed, 1264 s
    SIGNOFF PARTIAL citrine_ibc (not signed off): 5 passed; not run: gatesim, ..., goals, faults, record
 
-The faults run in every whole sign-off run of ``make signoff``, which needs
-the Debian package rumur for the model faults. A model command that fails
-on the clean copy is an error of the check ("the command fails without the
-fault", seen with a scratch entry whose model source is missing), so a
-machine without rumur fails the check. Every bench fault reruns the whole
+The faults run in every whole sign-off run of ``make signoff``. The model
+faults need rumur, and ``make signoff`` first runs ``make needs``
+(``mk/needs.mk``), which installs the Debian package rumur when the program
+is missing and stops the run before its first step when it can't. A model
+command that fails on the clean copy is an error of the check ("the command
+fails without the fault", seen with a scratch entry whose model source is
+missing), so a sign-off run started by hand on a machine without rumur
+fails all six model faults of each configuration (run t50: "make: ***
+[mk/model.mk:34: model-check] Error 1", the line that tests for rumur). Every bench fault reruns the whole
 bench, so the check adds about 20 minutes of four cores to that run.
 
 The faults were run at four lanes only. The DR-19 fault is caught because
