@@ -621,3 +621,42 @@ fill) with its share of the free row area.
      - not recorded
      - not recorded
      - not recorded
+   * - t50
+     - 3b35f33
+     - ``signoff run signoff/citrine_ibc.toml --only faults -j 8`` in a
+       fresh clone beside the locked files, with the Debian package rumur
+       removed: FAIL, the six model faults "fail without the fault" at
+       ``mk/model.mk:34`` (the test for rumur); the five bench faults "bench
+       does not run without the fault either", since --only faults runs no
+       bench
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - r51
+     - 2eaedb1
+     - ``make signoff THREADS=8`` (levels release_1_4, eco and clip) in a
+       fresh clone beside the locked files, empty build folder, with the
+       Debian package rumur removed first: make needs installed it, then
+       ``SIGNOFF PASS`` for citrine_ibc (30 passed), citrine_ibc_eco and
+       citrine_ibc_clip (31 passed each), faults 11 of 11 and record 18 of
+       18 in each; ``signoff: 41 passed, 0 failed``; 2 h 39 min
+     - +41.3 (SS, each level)
+     - 0
+     - +5.5, +5.5, +5.1
+     - not recorded
+     - 0 (deck passes)
+     - not recorded
+   * - c52
+     - 2eaedb1
+     - CI (``.ci/run``, empty HOME, fresh clone, after r51 had installed
+       rumur): 29 passed, 0 failed in 47 minutes; needs, needs-case and
+       model passed (refmem_protocol 27 s, refmem_pipeline 100 s)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
